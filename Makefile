@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
 BUILD ?= build/flow
@@ -106,15 +107,16 @@ CHECKS := build/checks
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 UTILIZATION_ODB ?= $(RESULTS)/3_place.odb
+SCAN_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: scan-shift scan-shift-fails xcheck xcheck-fails coef-latency coef-latency-fails \
 	clock-report clock-report-fails utilization utilization-fails
 
 # Scan shift through the four chains of the placed netlist
-scan-shift: $(RESULTS)/3_place.odb
+scan-shift: $(SCAN_ODB)
 	$(PYTHON) scripts/scan_shift.py --odb $< --work $(CHECKS)/scan_shift
 
-scan-shift-fails: $(RESULTS)/3_place.odb
+scan-shift-fails: $(SCAN_ODB)
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/scan_shift.py --odb $< --damage tests/cases/scan_broken_link.tcl \
 		--work $(CHECKS)/scan_shift_broken > $(CHECKS)/scan_shift_broken.log 2>&1; \
@@ -208,18 +210,17 @@ early-placed:
 	signoff run signoff/akeley_asrc.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_EARLY_OUT)
 
 # Clock tree, routing and GDS
-# These stages can run in a copy of the placed work area, which keeps the
-# placed results as they are (cp -a build/flow build/route, then
-# make cts route final BUILD=build/route).
 CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = flow/global_route_layers.tcl flow/route_report.tcl
 FINAL_INPUTS =
+GDS_INPUTS = scripts/gds_finish.py
 
-.PHONY: cts route final
+.PHONY: cts route final gds signoff signoff-run project-checks
 
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
+gds: $(STAMPS)/gds.done
 
 # Tree, then setup and hold repair with the tree built
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
@@ -231,7 +232,37 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	$(ORFS) SKIP_REPORT_METRICS=1 do-route
 	touch $@
 
-# Density fill, final report and GDS
+# Final report and the flow's GDS
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
+
+# Seal ring and fill on the flow's GDS
+CHIP_GDS = $(RESULTS)/akeley_asrc.gds
+
+$(STAMPS)/gds.done: $(STAMPS)/gds.key $(STAMPS)/final.done
+	$(PYTHON_EXE) scripts/gds_finish.py --in $(RESULTS)/6_final.gds --top akeley_asrc \
+		--out $(CHIP_GDS) --work $(WORK)/gds
+	touch $@
+
+# Sign-off
+# The whole sign-off run in both modes, then the project's own checks on the
+# final database, each beside its bad input. Both parts always run; the target
+# fails if either does.
+SIGNOFF_OUT = build/signoff/akeley_asrc
+FINAL_ODB = $(RESULTS)/6_final.odb
+
+signoff: $(STAMPS)/gds.done
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/akeley_asrc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+
+project-checks:
+	$(MAKE) clock-report clock-report-fails CLOCK_ODB=$(FINAL_ODB)
+	$(MAKE) utilization utilization-fails UTILIZATION_ODB=$(FINAL_ODB)
+	$(MAKE) coef-latency coef-latency-fails xcheck xcheck-fails
+	$(MAKE) scan-shift scan-shift-fails SCAN_ODB=$(FINAL_ODB)

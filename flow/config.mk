@@ -66,7 +66,7 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree: IHP's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_clocks.tcl
 
 # Repair after the tree
