@@ -16,12 +16,14 @@ LOGS := $(WORK)/logs/ihp-sg13g2/akeley_asrc/base
 STAMPS := $(WORK)/stamps
 FLOORPLAN_SIZE := $(WORK)/floorplan_size.mk
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Routing repeats exactly only at a fixed thread count, so it has its own.
+ROUTE_CORES ?= 12
+ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(WORK) \
-	NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
 	FLOORPLAN_SIZE_FILE=$(FLOORPLAN_SIZE)
+ORFS = $(ORFS_BASE) NUM_CORES=$(NUM_CORES)
 
 # Stage inputs
 SYNTH_INPUTS = $(VERILOG_FILES) constraints/akeley_asrc_flow.sdc flow/synth_keep.tcl
@@ -212,7 +214,7 @@ early-placed:
 # Clock tree, routing and GDS
 CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = flow/global_route_layers.tcl flow/route_report.tcl
-FINAL_INPUTS =
+FINAL_INPUTS = flow/final_names.tcl
 GDS_INPUTS = scripts/gds_finish.py
 
 .PHONY: cts route final gds signoff signoff-run project-checks
@@ -229,12 +231,12 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 
 # Global route, antenna repair, detailed route and filler cells
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
-	$(ORFS) SKIP_REPORT_METRICS=1 do-route
+	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1 do-route
 	touch $@
 
 # Final report and the flow's GDS
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
-	$(ORFS) do-finish do-gds
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/final_names.tcl) do-finish do-gds
 	touch $@
 
 # Seal ring and fill on the flow's GDS

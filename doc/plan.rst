@@ -531,6 +531,18 @@ Total                                                          0.60
 Insertion from the pad is budgeted as the pad 0.35 ns, the trunk 1.0 ns and the tree
 1.8 ns, 3.15 ns against the 3.5 ns limit.
 
+In the flow (``flow/cts_clocks.tcl``) the trunk is six ``sg13g2_buf_16`` on a diagonal
+from the inner corner beside the southwest banks to the core centre. Synthesis gives one
+clock gate to each enable, with up to 512 flops spread over the die, so each gate is
+copied once for every group of at most 16 of its flops and placed at the group's centre.
+The tree builder then grows one H-tree from the trunk's end with the gate copies and the
+free flops as its sinks, clusters of at most 8, and a small tree under each copy. Because
+a gated flop sees the gate and its small tree on top, the register tree's root gets
+buffers in front until the mean arrivals of gated and free flops agree. Each SRAM clock
+pin gets a buffer beside it, fed from the tree net whose arrival puts it nearest 0.15 ns
+ahead of the flop mean. Run r08 measured 0.49 ns of skew and 3.13 ns of insertion this
+way.
+
 Hold at the SRAM inputs
 -----------------------
 
@@ -620,4 +632,6 @@ estimate and within the 1.5 x 62,000 ceiling of the size check.
 RTL freeze
 ==========
 
-RTL freeze has not been declared.
+The RTL is frozen at commit ``751886e``, the last change under ``rtl/``, which run r08
+took through the clock tree, routing and sign-off. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit.

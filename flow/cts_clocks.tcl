@@ -150,7 +150,7 @@ proc ::akeley_trunk {} {
             [expr {int($start_y + $fraction * ($centre_y - $start_y))}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $previous
-        set net [odb::dbNet_create $block [expr {$stage == $stages ? "mclk_root" : "mclk_trunk_$stage"}]]
+        set net [odb::dbNet_create $block [expr {$stage == $stages ? "mclk_root" : "mclk_trunk_net_$stage"}]]
         $net setSigType CLOCK
         [$buffer findITerm X] connect $net
         if {$stage == 1} {
@@ -158,7 +158,7 @@ proc ::akeley_trunk {} {
             $feed setLocation [expr {$start_x + 20000}] $start_y
             $feed setPlacementStatus PLACED
             [$feed findITerm A] connect $net
-            set feed_net [odb::dbNet_create $block mclk_test_feed]
+            set feed_net [odb::dbNet_create $block mclk_test_net]
             $feed_net setSigType CLOCK
             [$feed findITerm X] connect $feed_net
             foreach iterm $muxes {
@@ -172,7 +172,7 @@ proc ::akeley_trunk {} {
         $iterm disconnect
         $iterm connect $previous
     }
-    puts "Trunk: $stages buffers, [llength $loads] sinks on mclk_root, [llength $muxes] test muxes on mclk_test_feed"
+    puts "Trunk: $stages buffers, [llength $loads] sinks on mclk_root, [llength $muxes] test muxes on mclk_test_net"
 }
 
 # Flop arrivals on MCLK, split into gated and free branches
@@ -233,22 +233,23 @@ proc ::akeley_balance {} {
         }
         set input [[$root findITerm A] getNet]
         insert_buffer -net [$input getName] -load_pins [get_pins [$root getName]/A] \
-            -buffer_cell sg13g2_buf_16 -buffer_name mclk_balance_$step -net_name mclk_balance_$step \
+            -buffer_cell sg13g2_buf_16 -buffer_name mclk_balance_$step -net_name mclk_balance_net_$step \
             -location [list [expr {[lindex $location 1] / 1000.0}] [expr {[lindex $location 2] / 1000.0 + 4}]]
     }
 }
 
 # SRAM taps
 # Each SRAM clock pin gets a buffer beside it, fed from the tree net whose
-# arrival puts the pin closest to the lead below the flop mean. Nets with
-# room under the fanout limit of 8 are candidates.
+# arrival puts the pin closest to the lead below the flop mean. Only nets of
+# the free tree from mclk_root are candidates, since a gated branch would gate
+# the SRAM too, and only those with room under the fanout limit of 8.
 proc ::akeley_sram_taps {} {
     set block [ord::get_db_block]
     set arrivals [::akeley_report_arrivals "Before SRAM taps"]
     set target [expr {[dict get $arrivals mean] - $::akeley_sram_lead}]
     set candidates {}
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} {
+        if {![string match clkbuf_*mclk_root* [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm X] getNet]
@@ -298,7 +299,7 @@ proc ::akeley_sram_taps {} {
         $buffer setLocation $tap_x $tap_y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect [[$best findITerm X] getNet]
-        set net [odb::dbNet_create $block mclk_sram_tap_$tap]
+        set net [odb::dbNet_create $block mclk_sram_net_$tap]
         $net setSigType CLOCK
         [$buffer findITerm X] connect $net
         $pin connect $net

@@ -8,7 +8,7 @@ stage = "6_final"
 [files]
 synth = "build/flow/results/ihp-sg13g2/akeley_asrc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/akeley_asrc/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/akeley_asrc/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/akeley_asrc/base/akeley_asrc.gds"
 
 # Corners: the kit's three, with the pad cells' views beside the cells'
 [[corner]]
@@ -46,6 +46,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted at the floorplan and after global placement"
+
+# Lockup latches between scan segments
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow's scan stitching puts where a chain passes from one clock domain to the next"
 
 # Ports that the specification leaves to the implementation
 # The board drives every input through a buffer and loads every output with
