@@ -247,6 +247,28 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.key $(STAMPS)/final.done
 		--out $(CHIP_GDS) --work $(WORK)/gds
 	touch $@
 
+# The kit's density deck on the chip GDS; the unfilled GDS must fail it
+.PHONY: gds-density gds-density-fails gds-finish-fails
+
+gds-density: $(STAMPS)/gds.done
+	$(PYTHON_EXE) scripts/gds_finish.py --density $(CHIP_GDS) --top akeley_asrc --work $(CHECKS)/gds_density
+
+gds-density-fails: $(STAMPS)/final.done
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/gds_finish.py --density $(RESULTS)/6_final.gds --top akeley_asrc \
+		--work $(CHECKS)/gds_density_unfilled > $(CHECKS)/gds_density_unfilled.log 2>&1; \
+		status=$$?; cat $(CHECKS)/gds_density_unfilled.log; test $$status -ne 0
+	grep -q "^FAIL GFil.g" $(CHECKS)/gds_density_unfilled.log
+
+# A die that TopMetal2 covers whole must stop the finishing step
+gds-finish-fails:
+	@mkdir -p $(CHECKS)/gds_covered
+	$(PYTHON_EXE) tests/cases/gds_covered_die.py $(CHECKS)/gds_covered/covered.gds akeley_asrc
+	$(PYTHON_EXE) scripts/gds_finish.py --in $(CHECKS)/gds_covered/covered.gds --top akeley_asrc \
+		--out $(CHECKS)/gds_covered/out.gds --work $(CHECKS)/gds_covered/work --threads 1 \
+		> $(CHECKS)/gds_covered.log 2>&1; status=$$?; cat $(CHECKS)/gds_covered.log; test $$status -ne 0
+	grep -q "^FAIL no fill on TopMetal2" $(CHECKS)/gds_covered.log
+
 # Sign-off
 # The whole sign-off run in both modes, then the project's own checks on the
 # final database, each beside its bad input. Both parts always run; the target
@@ -264,6 +286,7 @@ signoff-run:
 	signoff run signoff/akeley_asrc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
 
 project-checks:
+	$(MAKE) gds-density gds-density-fails gds-finish-fails
 	$(MAKE) clock-report clock-report-fails CLOCK_ODB=$(FINAL_ODB)
 	$(MAKE) utilization utilization-fails UTILIZATION_ODB=$(FINAL_ODB)
 	$(MAKE) coef-latency coef-latency-fails xcheck xcheck-fails

@@ -80,11 +80,13 @@ export CTS_HOLD_MARGIN = 0.03
 
 # Global and detailed routing
 # flow/global_route_layers.tcl sets the routing capacities, joins each pad
-# port's two pins and takes the tree's NDRs off. Repair at global route is
-# skipped because its estimate reads about 0.6 ns worse than the tree's.
+# port's two pins and takes the tree's NDRs off. Repair at global route mends
+# the slew and load of the clock gates' enable nets, which run far once the
+# gates are copied (3.9 ns of slew and -1.56 ns at the gating check in run
+# r09), and the last hold misses at the SRAM inputs.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -117,7 +117,9 @@ proc ::akeley_srams_off {} {
 # Trunk from the MCLK pad to the core centre
 # The pad stands beside the southwest banks, so the trunk starts at the inner
 # corner of the logic area and runs diagonally to the centre. The test clock
-# muxes of the port domains hang on a buffer of their own at its start.
+# muxes of the port domains hang on a buffer of their own at its end. Fed from
+# its start, the receivers came 1.1 ns ahead of the core in the shift mode and
+# missed hold into the lanes by 0.14 ns (run r08).
 proc ::akeley_trunk {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -153,9 +155,9 @@ proc ::akeley_trunk {} {
         set net [odb::dbNet_create $block [expr {$stage == $stages ? "mclk_root" : "mclk_trunk_net_$stage"}]]
         $net setSigType CLOCK
         [$buffer findITerm X] connect $net
-        if {$stage == 1} {
+        if {$stage == $stages} {
             set feed [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] mclk_test_feed]
-            $feed setLocation [expr {$start_x + 20000}] $start_y
+            $feed setLocation [expr {$centre_x + 20000}] $centre_y
             $feed setPlacementStatus PLACED
             [$feed findITerm A] connect $net
             set feed_net [odb::dbNet_create $block mclk_test_net]
@@ -345,6 +347,21 @@ proc ::akeley_sram_taps {} {
         }
     }
 
+    # a bank that no free net reaches late enough gets a second buffer
+    for {set round 1} {$round <= 2} {incr round} {
+        estimate_parasitics -placement
+        foreach sram $::akeley_srams {
+            set pin [get_pins "[$sram getName]/A_CLK"]
+            if {[get_property $pin arrival_max_rise] < $target - 0.08} {
+                set xy [[$sram findITerm A_CLK] getAvgXY]
+                incr tap
+                insert_buffer -net [[[$sram findITerm A_CLK] getNet] getName] -load_pins $pin \
+                    -buffer_cell sg13g2_buf_8 -buffer_name mclk_sram_tap_$tap -net_name mclk_sram_net_$tap \
+                    -location [list [expr {[lindex $xy 1] / 1000.0}] [expr {[lindex $xy 2] / 1000.0}]]
+            }
+        }
+    }
+
     estimate_parasitics -placement
     foreach sram $::akeley_srams {
         set arrival [get_property [get_pins "[$sram getName]/A_CLK"] arrival_max_rise]
@@ -363,6 +380,13 @@ proc ::clock_tree_synthesis {args} {
     ::akeley_clone_gates
     ::akeley_srams_off
     ::akeley_trunk
+    ::detailed_placement
+
+    # The gate copies multiply the loads on each enable and test-enable net,
+    # which went unbuffered in run r08 (89 loads, 7.9 ns of slew), so the
+    # nets are repaired before the tree is built.
+    estimate_parasitics -placement
+    repair_design
     ::detailed_placement
 
     set nets [concat mclk_root $::akeley_gated_nets]

@@ -12,10 +12,11 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Pad pins as one shape
 # Each pad's port comes out of the floorplan as two abutting TopMetal2 pins,
 # and the router accepts one pin a port (DRT-0302). They are replaced by one
-# pin over their joint outline.
+# pin over their joint outline. Supply ports keep their pins, one at each of
+# their eight pads: joined, they made one pin across the die (run r08).
 foreach bterm [[ord::get_db_block] getBTerms] {
     set bpins [$bterm getBPins]
-    if {[llength $bpins] < 2} {
+    if {[llength $bpins] < 2 || [$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     set layers {}
@@ -30,6 +31,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
     if {[llength [lsort -unique $layers]] != 1} {
         utl::error FLW 931 "Pins of [$bterm getName] lie on several layers."
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width > 200000 || $height > 200000} {
+        utl::error FLW 932 "Pins of [$bterm getName] lie apart, over $width by $height dbu."
     }
     foreach bpin $bpins {
         odb::dbBPin_destroy $bpin
