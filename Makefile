@@ -283,7 +283,7 @@ signoff: $(STAMPS)/gds.done
 	exit $$status
 
 signoff-run:
-	signoff run signoff/akeley_asrc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	signoff run signoff/akeley_asrc.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)
 
 project-checks:
 	$(MAKE) gds-density gds-density-fails gds-finish-fails

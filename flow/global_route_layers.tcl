@@ -4,6 +4,16 @@
 # gcells over u_loop (x 662 to 698 um) stayed one or two horizontal tracks
 # short, so Metal3 keeps a little more.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Margins for the repair at global route
+# Antenna diodes come after this repair and load its nets further. A copied
+# gate's enable net, 700 um of wire from an o21ai_1, reached 3.6 ns of slew
+# with four diodes (limit 2.5 ns), and SRAM outputs 77 fF against 64 (run
+# r10). Hold at the SRAM inputs missed by 0.03 ns after extraction with the
+# 0.05 ns margin of placement.
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN) 25
+set ::env(HOLD_SLACK_MARGIN) 0.1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15

@@ -4,11 +4,12 @@ design = "design.json"
 # -D stage=3_place runs the layout's checks on the placed database
 [vars]
 stage = "6_final"
+build = "build/flow"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/akeley_asrc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/akeley_asrc/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/akeley_asrc/base/akeley_asrc.gds"
+synth = "$build/results/ihp-sg13g2/akeley_asrc/base/1_2_yosys.v"
+odb = "$build/results/ihp-sg13g2/akeley_asrc/base/$stage.odb"
+gds = "$build/results/ihp-sg13g2/akeley_asrc/base/akeley_asrc.gds"
 
 # Corners: the kit's three, with the pad cells' views beside the cells'
 [[corner]]
