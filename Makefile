@@ -247,6 +247,20 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.key $(STAMPS)/final.done
 		--out $(CHIP_GDS) --work $(WORK)/gds
 	touch $@
 
+# No signal wire above Metal5; stands in for sign-off's top_layer item, which
+# counts the ports' bond-pad pins
+.PHONY: top-layer top-layer-fails
+TOP_LAYER = ODB=$(FINAL_ODB) TOP=Metal5 $(OPENROAD) -no_init -exit -threads 1 scripts/top_layer.tcl
+
+top-layer: $(STAMPS)/final.done
+	$(TOP_LAYER)
+
+top-layer-fails: $(STAMPS)/final.done
+	@mkdir -p $(CHECKS)
+	DAMAGE=tests/cases/top_layer_wire.tcl $(TOP_LAYER) > $(CHECKS)/top_layer_wire.log 2>&1; \
+		status=$$?; cat $(CHECKS)/top_layer_wire.log; test $$status -ne 0
+	grep -q "^FAIL 1 of" $(CHECKS)/top_layer_wire.log
+
 # The kit's density deck on the chip GDS; the unfilled GDS must fail it
 .PHONY: gds-density gds-density-fails gds-finish-fails
 
@@ -286,6 +300,7 @@ signoff-run:
 	signoff run signoff/akeley_asrc.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)
 
 project-checks:
+	$(MAKE) top-layer top-layer-fails
 	$(MAKE) gds-density gds-density-fails gds-finish-fails
 	$(MAKE) clock-report clock-report-fails CLOCK_ODB=$(FINAL_ODB)
 	$(MAKE) utilization utilization-fails UTILIZATION_ODB=$(FINAL_ODB)

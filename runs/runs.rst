@@ -3,7 +3,10 @@ Runs
 
 Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
 uncertainty. Until the tree is built, clocks are ideal and hold is not meaningful. Runs
-on a working tree name its time instead of a commit.
+on a working tree name its time instead of a commit. From r08 on, slack is the worst of
+``signoff run`` over modes and corners on its own extraction, DRC counts the deck's
+markers and area is the standard-cell area in um2. r10 is c5751b1 with repair at global
+route switched on; r11's DRC count is in ``r11_signoff.txt``.
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -15,7 +18,12 @@ r04    working tree 01:42          placement    -0.23       -5.72       -0.50   
 r05    working tree 01:48          placement    -0.47       -13.93      --        --        --     --
 r06    751886e / 9c099f2           placement    +0.40       0           -0.54     --        --     2,225,454
 r07    751886e / 9c47d90           global rt.   -5.875      -645.8      -0.765    0         --     --
+r08    751886e / 3653d1e           routed       -1.392      --          -0.137    0         0      --
+r09    751886e / c5751b1           GDS          -1.561      -15.08      -0.027    0         1,220  1,150,300
+r10    751886e / c5751b1 +         GDS          -1.212      -14.68      -0.029    0         --     1,150,800
+r11    751886e / ba32f82           GDS          met         0           met       0         see    1,153,597
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
+
 
 Function runs (``signoff run --only lock,design,bench,coverage,mutants``):
 
@@ -27,6 +35,8 @@ m02    76a0502   12/12  99.4%      98.4%       26/30            19/20
 =====  ========  =====  =========  ==========  ===============  ================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
-``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``, ``m01_mutants.rst`` (m01 and
-m02). The pictures ``placed.png`` (r06) and ``cts.png`` (r07, after the tree) are drawn by
-``scripts/layout_picture.py``.
+``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
+``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
+``r11_signoff.txt`` (the whole sign-off run's verdict), ``m01_mutants.rst`` (m01 and
+m02). The pictures ``placed.png`` (r06), ``cts.png`` (r07, after the tree) and
+``routed.png`` (r11) are drawn by ``scripts/layout_picture.py``.
