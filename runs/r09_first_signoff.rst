@@ -54,7 +54,7 @@ run        setup      hold       slew pins   cap pins  shorts     signoff
 r08        -1.392     -0.137     588         42        166        partial
 r09        -1.561     -0.027     80          28        0          stopped in drc
 r10        -1.212     -0.029     58          28        0          partial
-r11        +          +          0           3         0          whole
+r11        +0.144     +0.030     0           3         0          whole
 =========  =========  =========  ==========  ========  =========  ===========
 
 Slack in ns, worst over modes and corners, as ``signoff run`` extracted it. The r11 figures

@@ -18,9 +18,9 @@ extracted by `signoff run` unless noted. The runs are described in `runs/runs.rs
 
 | Target | Limit | Measured | Run / commit |
 |---|---|---|---|
-| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | met at slow, typical and fast (`slack` passes) | r11 / ba32f82 |
+| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.144 ns worst over both modes and three corners (`slack` passes) | r11 / ba32f82 |
 | Scan shift, `shift` | 40 ns | met at every corner | r11 / ba32f82 |
-| Hold, every mode and corner | 50 ps uncertainty | met (`slack` passes) | r11 / ba32f82 |
+| Hold, every mode and corner | 50 ps uncertainty | +0.030 ns worst (`slack` passes) | r11 / ba32f82 |
 | MCLK skew, flops and SRAM clock pins | 0.6 ns | 0.570 ns (`make clock-report`, flow's extraction) | r11 / ba32f82 |
 | MCLK insertion from the pad | 3.5 ns | 2.955 ns | r11 / ba32f82 |
 | Hold buffers | under 8% of cell area | 0.35% (249 cells) | r11 / ba32f82 |
@@ -30,7 +30,7 @@ extracted by `signoff run` unless noted. The runs are described in `runs/runs.rs
 | Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | m02 / 76a0502 |
 | Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | m02 / 76a0502 |
 | Cell count | about 31,000 | 52,709 logic cells (1.7 times) | r06 synthesis / 751886e |
-| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF OPEN`: the items in `signoff/pending` | r11 / ba32f82 |
+| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; `routing`, `drc` (time-out), `electrical` and `record` fail, each in `signoff/pending` (`runs/r11_signoff.txt`) | r11 / ba32f82 |
 
 ## What is closed and what is open
 
@@ -50,7 +50,13 @@ Open (each sign-off miss has a row in `signoff/pending`):
 * Load: three pins stay over their limit at the slow corner after the repair margins of
   run r11 (a repair buffer at 304.6 fF against 300, and lane 3's SRAM outputs at 68.4 fF
   against 64).
-* DRC: the decks found `NW.b1` between the last cell of each row and the NWell of the
+* DRC could not be judged in run r11: the kit's extra rule deck had not finished after
+  180 minutes, and the check failed on the time-out. The other decks finished.
+* `record`: `runs/signoff.csv` is not written, since the recording run needs a whole
+  `drc` check.
+* `make scan-shift` stops on the final database (a lockup latch's `GATE_N` is not found
+  after the tree); it passes on the placed database in CI.
+* DRC markers: the decks found `NW.b1` between the last cell of each row and the NWell of the
   turned east and west banks, 1.6 um apart (run r09). The rows need a cut of about 2 um
   along those banks' long edges, which is a floorplan change.
 * `routing:top_layer` is a `tool:` row. The check counts the 40 signal ports, whose pins
