@@ -1,5 +1,5 @@
 # MCLK tree report: insertion, skew, SRAM lead and hold-buffer share at the slow corner
-# Run: ODB=... [SPEF=...] [LIMITS=...] LIBS="..." PLATFORM_DIR=... openroad -exit scripts/clock_report.tcl
+# Run: ODB=... [SPEF=...] [LIMITS=...] [DAMAGE=...] LIBS="..." PLATFORM_DIR=... openroad -exit scripts/clock_report.tcl
 
 set skew_limit 0.6
 set insertion_limit 3.5
@@ -15,27 +15,19 @@ if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
     exit 1
 }
 read_db $::env(ODB)
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
+    puts "Applying $::env(DAMAGE)"
+    source $::env(DAMAGE)
+}
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_sdc constraints/akeley_asrc_func.sdc
 
-# Parasitics and clock mode
-# A database without CTS buffers has no tree yet, so its clocks stay ideal and
-# every figure below is zero: such a run only exercises this script.
-set block [ord::get_db_block]
-set tree 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
-        set tree 1
-        break
-    }
-}
+# Parasitics
 # Clocks are propagated before the parasitics are estimated, because OpenROAD
 # leaves clock nets without wire parasitics while the clocks are ideal.
-if {$tree} {
-    set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics "extracted ($::env(SPEF))"
@@ -44,11 +36,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
-if {$tree} {
-    puts "Clocks propagated, parasitics $parasitics"
-} else {
-    puts "No clock tree in [file tail $::env(ODB)]: ideal clocks, figures test the script only"
-}
+puts "Clocks propagated, parasitics $parasitics"
 report_worst_slack -max -digits 3
 
 # MCLK sinks: rising-edge flops and SRAM clock pins
@@ -62,14 +50,70 @@ foreach pin [all_registers -clock mclk -rise_clock mclk -clock_pins] {
         lappend flops $pin
     }
 }
-# An ideal clock reaches every sink at its edge. The timer's vertex arrivals
-# still hold the untreed network's delay then, so they are not read.
+
 proc arrival {pin side} {
-    if {!$::tree} {
-        return 0.0
-    }
     return [get_property $pin arrival_${side}_rise]
 }
+
+# Clock buffers from the MCLK pad to each sink
+# The walk goes back through buffers, inverters and clock gates only, and
+# keeps each net's count, so the shared trunk is walked once. A sink that
+# ends anywhere but the pad gets -1.
+set block [ord::get_db_block]
+set pad_net [[[$block findInst pad_mclk] findITerm p2c] getNet]
+set buffers_at [dict create [$pad_net getName] 0]
+proc buffers_from_pad {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set walked {}
+    set count -1
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        if {[dict exists $::buffers_at [$net getName]]} {
+            set count [dict get $::buffers_at [$net getName]]
+            break
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+            set input A
+        } elseif {[string match sg13g2_slgcp* [$master getName]]} {
+            set input CLK
+        } else {
+            break
+        }
+        lappend walked [$net getName] [expr {$input eq "A"}]
+        set iterm [[$driver getInst] findITerm $input]
+    }
+    foreach {is_buffer name} [lreverse $walked] {
+        if {$count >= 0} {
+            incr count $is_buffer
+        }
+        dict set ::buffers_at $name $count
+    }
+    return $count
+}
+set stages {}
+set untreed {}
+foreach pin [concat $flops $srams] {
+    set buffers [buffers_from_pad $pin]
+    dict set stages [get_full_name $pin] $buffers
+    if {$buffers <= 0} {
+        lappend untreed [get_full_name $pin]
+    }
+}
+puts [format "Clock buffers from pad_mclk to each sink: %d to %d" \
+    [tcl::mathfunc::min {*}[dict values $stages]] [tcl::mathfunc::max {*}[dict values $stages]]]
 
 # Insertion from the mclk port, through its pad
 set late {}
@@ -90,8 +134,9 @@ foreach pin $srams {
     lappend late $latest
     lappend early $earliest
     lappend sinks $pin
-    puts [format "  %-60s %.3f to %.3f ns, %.3f ns ahead of the flop mean (plan %.2f)" \
-        [get_full_name $pin] $earliest $latest [expr {$flop_mean - $latest}] $sram_lead_plan]
+    puts [format "  %-60s %.3f to %.3f ns, %.3f ns ahead of the flop mean (plan %.2f), %d buffers" \
+        [get_full_name $pin] $earliest $latest [expr {$flop_mean - $latest}] $sram_lead_plan \
+        [dict get $stages [get_full_name $pin]]]
 }
 puts "SRAM clock pins on MCLK: [llength $srams]"
 set insertion [tcl::mathfunc::max {*}$late]
@@ -187,6 +232,17 @@ check [expr {$insertion <= $insertion_limit}] "MCLK insertion" $insertion $inser
 check [expr {$hold_share < $hold_share_limit}] "hold-buffer share" $hold_share $hold_share_limit
 if {[llength $srams] != 8 || $count == 0} {
     puts "FAIL expected eight SRAM clock pins and some flops on MCLK"
+    incr failures
+}
+
+# A tree to measure
+if {[llength $untreed] > 0} {
+    puts "FAIL no clock tree: [llength $untreed] of [dict size $stages] MCLK sinks have no clock buffer\
+        after pad_mclk or are not reached from it, first [lindex $untreed 0]"
+    incr failures
+}
+if {$insertion <= 0.0 || $skew <= 0.0} {
+    puts [format "FAIL MCLK tree not measured: insertion %.3f ns, skew %.3f ns" $insertion $skew]
     incr failures
 }
 exit [expr {$failures > 0}]

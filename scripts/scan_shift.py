@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through every chain of the placed netlist, simulated in Verilator."""
+"""Scan shift through every chain of a placed or routed netlist, simulated in Verilator."""
 import argparse
 import math
 import os
@@ -122,11 +122,11 @@ def trace_chain(netlist, nets, chain):
         if master.startswith("sg13g2_sdf"):
             elements.append((name, "flop", clock_inversion(nets, instances, pins["CLK"])))
             net = pins["SCD"]
-        elif master.startswith("sg13g2_dl"):
-            elements.append((name, "latch", clock_inversion(nets, instances, pins["GATE_N"])))
-            net = pins["D"]
         elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
             net = pins["A"]
+        elif master.startswith("sg13g2_dll"):
+            elements.append((name, "latch", clock_inversion(nets, instances, pins["GATE_N"])))
+            net = pins["D"]
         else:
             return list(reversed(elements)), f"{name} ({master}) drives the chain"
 
