@@ -80,7 +80,7 @@
       "+test=workload +preload",
       "+test=bwswitch +preload",
       "+test=ratemix +vectors=ratemix,ratemix_house192,ratemix_house96 +preload",
-      "+test=r6 +preload",
+      "+test=r6 +vectors=r6,context_ahead +preload",
       "+test=mute_rxreset +vectors=mute,rxreset +preload",
       "+test=registers",
       "+test=resets +box_filter",

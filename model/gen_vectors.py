@@ -16,7 +16,7 @@ import prototype
 import vecfile
 from asrc_model import (ADDR_COEF_ADDR, ADDR_COEF_HI, ADDR_COEF_LO, ADDR_CONTROL, ADDR_ID,
                         ADDR_IRQ_STATUS, ADDR_LOCK_THR, ADDR_POSITION, ADDR_RATE_CLASS, ADDR_RATIO,
-                        ADDR_STATUS, ADDR_SWITCH_COUNT, CONTROL_RESET, context_address)
+                        ADDR_STATUS, ADDR_SWITCH_COUNT, CONTROL_RESET, FIELD_TSTAMP, context_address)
 from loop_filter import HOUSE, PORTS
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -587,6 +587,58 @@ def rxreset():
     return scenario
 
 
+def next_event_or_tick(clocks, stamp, sources):
+    # First event of the given sources, or tick, at or after stamp
+    following = [event.timestamp for source in sources for event in clocks.events[source]
+                 if event.timestamp >= stamp]
+    following.append(-(-stamp // loop_filter.TICK_PERIOD) * loop_filter.TICK_PERIOD)
+    return min(following)
+
+
+def context_ahead():
+    scenario = Scenario("context_ahead", "port 0 faster than its preset period, so its T runs ahead "
+                        "of its events, and a context write read back at once")
+    start = 60_000_000
+    scenario.port(0, 44100, start, 8000)
+    scenario.port(HOUSE, 48000, start + 1_234_000, 9000)
+    enabled = (1 << (8 + 0)) | (1 << (8 + HOUSE))
+
+    # Port 0's preset period is 1,000 ppm too long, so every update finds its event early and
+    # leaves T a few cycles past the event's timestamp, more with each update
+    scenario.read(ADDR_ID)
+    scenario.write(ADDR_CONTROL, 0)
+    scenario.rate_classes()
+    scenario.context(0, scenario.preset_period(0, 1000), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.context(HOUSE, scenario.preset_period(HOUSE), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.write(ADDR_CONTROL, enabled)
+    scenario.write(ADDR_CONTROL, enabled | RUN, run=True)
+    check_setup_time(scenario, start)
+
+    # After one of port 0's updates, context 3 (idle, CTX_ENABLE clear) is written and read
+    # back before the next house event or tick, so port 0's event is still the loop's
+    # latest one when the write is applied. T and tstamp of port 0 are read afterwards.
+    clocks = scenario.timing()
+    span = 2 * clocking.LOOP_LATENCY + 2 * clocking.WRITE_GUARD_AFTER + 300
+    event = next(event for event in clocks.events[0][2:]
+                 if next_event_or_tick(clocks, event.timestamp, [HOUSE]) > event.timestamp + span)
+    earliest = clocks.time_of(event.timestamp + clocking.LOOP_LATENCY + 1)
+    scenario.write(context_address(3, 0), 0x12345678, earliest=earliest)
+    written = scenario.read(context_address(3, 0))
+    captured = clocks.read_window(written)[1] + clocking.WRITE_GUARD_AFTER
+    if next_event_or_tick(clocks, event.timestamp, [HOUSE]) <= captured:
+        raise RuntimeError(f"{scenario.name}: the read-back is not done before the next event")
+    ahead = scenario.read(context_address(0, 0))
+    stamp = scenario.read(context_address(0, FIELD_TSTAMP))
+
+    last = last_frame_after(scenario, scenario.spi_free, frames=4)
+    end = scenario.port_timing(HOUSE).edge(last, 127)
+    scenario.input_frames(0, frames_until(scenario.port_timing(0), end), tone_source(44100, 700))
+    scenario.finish(last)
+    if not 0 < ahead.data - stamp.data < 1 << 16:
+        raise RuntimeError(f"{scenario.name}: port 0's T is not ahead of its event")
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
     "bwswitch": bwswitch,
@@ -596,6 +648,7 @@ SCENARIOS = {
     "r6": r6,
     "mute": mute,
     "rxreset": rxreset,
+    "context_ahead": context_ahead,
 }
 
 

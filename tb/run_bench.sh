@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the chip testbench with Verilator and play every run listed in design.json
+# Build the chip testbench with Verilator and play every run of design.json and [[extra_bench]]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,7 +14,14 @@ if [ -n "$missing" ]; then
   echo "design.json does not list: $missing"
   exit 1
 fi
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# Runs of design.json, then those of this bench under [[extra_bench]]
+mapfile -t runs < <(python3 -c '
+import json, tomllib
+runs = json.load(open("design.json"))["bench"]["plusargs"]
+extra = tomllib.load(open("signoff/akeley_asrc.toml", "rb")).get("extra_bench", [])
+runs += [args for bench in extra if bench["top"] == "akeley_asrc_tb" for args in bench["plusargs"]]
+print("\n".join(runs))')
 
 # The kit's pad models declare pad as inout, which Verilator reports as ASSIGNIN on
 # the chip's input ports; its cell models need the primitives in sg13g2_udp.v.
