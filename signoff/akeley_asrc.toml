@@ -11,6 +11,12 @@ synth = "$build/results/ihp-sg13g2/akeley_asrc/base/1_2_yosys.v"
 odb = "$build/results/ihp-sg13g2/akeley_asrc/base/$stage.odb"
 gds = "$build/results/ihp-sg13g2/akeley_asrc/base/akeley_asrc.gds"
 
+# The kit's extra rule deck runs over an hour on this die and did not finish in
+# 180 minutes (run r11). The release bars leave it out above 10,000 cells, so
+# every run here does the same.
+[decks]
+extra_rules = false
+
 # Corners: the kit's three, with the pad cells' views beside the cells'
 [[corner]]
 name = "slow_1p08V_125C"
