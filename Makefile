@@ -26,10 +26,11 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS = $(ORFS_BASE) NUM_CORES=$(NUM_CORES)
 
 # Stage inputs
-SYNTH_INPUTS = $(VERILOG_FILES) constraints/akeley_asrc_flow.sdc flow/synth_keep.tcl
+SYNTH_INPUTS = $(VERILOG_FILES) constraints/akeley_asrc_flow.sdc flow/synth_keep.tcl flow/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan_size.py flow/pad_ring.tcl flow/tracks.tcl flow/fastroute.tcl \
-	flow/macro_place.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
+	flow/macro_place.tcl flow/regions.tcl flow/rows.tcl flow/scan_replace.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/global_place_pre.tcl flow/regions_off.tcl flow/scan_stitch.tcl flow/read_registers.tcl \
+	flow/place_repair.tcl
 
 .PHONY: synth floorplan place early check-floorplan check-floorplan-fails ci-flow ci-flow-fails FORCE
 
@@ -79,15 +80,27 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
 early: place
 	signoff run signoff/akeley_asrc.toml --early $(RESULTS)/3_place.odb
 
-# Floorplan and scan targets on the placed database
-check-floorplan: place
-	ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk \
-		$(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
+# Floorplan and scan targets on the placed database, or on CHECK_ODB
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK_FLOORPLAN = ODB=$(CHECK_ODB) CONFIG=flow/config.mk $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
-# A bank turned the wrong way must fail the check
+check-floorplan: place
+	$(CHECK_FLOORPLAN)
+
+# A bank turned the wrong way must fail the check, and so must a lane's read
+# register moved out of its strip and a supply pad without its strap
 check-floorplan-fails: place
-	! ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk DAMAGE=tests/cases/floorplan_turned_bank.tcl \
-		$(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
+	@mkdir -p $(CHECKS)
+	DAMAGE=tests/cases/floorplan_turned_bank.tcl $(CHECK_FLOORPLAN) > $(CHECKS)/floorplan_turned_bank.log 2>&1; \
+		status=$$?; grep FAIL $(CHECKS)/floorplan_turned_bank.log; test $$status -ne 0
+	grep -q "^FAIL S1 pin edge faces east" $(CHECKS)/floorplan_turned_bank.log
+	DAMAGE=tests/cases/floorplan_lane_astray.tcl $(CHECK_FLOORPLAN) > $(CHECKS)/floorplan_lane_astray.log 2>&1; \
+		status=$$?; grep FAIL $(CHECKS)/floorplan_lane_astray.log; test $$status -ne 0
+	grep -q "^FAIL lane 3: " $(CHECKS)/floorplan_lane_astray.log
+	grep -q "^FAIL S3 read registers at the pins" $(CHECKS)/floorplan_lane_astray.log
+	DAMAGE=tests/cases/pad_strap_missing.tcl $(CHECK_FLOORPLAN) > $(CHECKS)/floorplan_pad_strap.log 2>&1; \
+		status=$$?; grep FAIL $(CHECKS)/floorplan_pad_strap.log; test $$status -ne 0
+	grep -q "FAIL no strap from the pad to the VDD ring" $(CHECKS)/floorplan_pad_strap.log
 
 # CI: the flow through global placement, then its checks
 ci-flow: $(STAMPS)/floorplan.done
@@ -112,9 +125,9 @@ UTILIZATION_ODB ?= $(RESULTS)/3_place.odb
 SCAN_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: scan-shift scan-shift-fails xcheck xcheck-fails coef-latency coef-latency-fails \
-	clock-report clock-report-fails utilization utilization-fails
+	clock-report clock-report-fails clock-report-notree-fails utilization utilization-fails
 
-# Scan shift through the four chains of the placed netlist
+# Scan shift through the four chains of the placed or routed netlist
 scan-shift: $(SCAN_ODB)
 	$(PYTHON) scripts/scan_shift.py --odb $< --work $(CHECKS)/scan_shift
 
@@ -163,6 +176,13 @@ clock-report-fails: $(CLOCK_ODB) $(SRAM_LIBS)
 	LIMITS=tests/cases/clock_limits_zero_skew.tcl $(CLOCK_REPORT) > $(CHECKS)/clock_zero_skew.log 2>&1; \
 		status=$$?; cat $(CHECKS)/clock_zero_skew.log; test $$status -ne 0
 	grep -q "^FAIL MCLK skew" $(CHECKS)/clock_zero_skew.log
+
+# A database whose tree has been taken out must fail, whatever its figures
+clock-report-notree-fails: $(CLOCK_ODB) $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)
+	DAMAGE=tests/cases/clock_tree_removed.tcl $(CLOCK_REPORT) > $(CHECKS)/clock_no_tree.log 2>&1; \
+		status=$$?; cat $(CHECKS)/clock_no_tree.log; test $$status -ne 0
+	grep -q "^FAIL no clock tree" $(CHECKS)/clock_no_tree.log
 
 # Utilization at the floorplan and now, and a square core
 UTILIZATION = START_ODB=$(RESULTS)/2_1_floorplan.odb ODB=$(UTILIZATION_ODB) \
@@ -213,7 +233,7 @@ early-placed:
 
 # Clock tree, routing and GDS
 CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl
-ROUTE_INPUTS = flow/global_route_layers.tcl flow/route_report.tcl
+ROUTE_INPUTS = flow/global_route_layers.tcl flow/global_route_post.tcl
 FINAL_INPUTS = flow/final_names.tcl
 GDS_INPUTS = scripts/gds_finish.py
 
@@ -296,13 +316,68 @@ signoff: $(STAMPS)/gds.done
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run signoff/akeley_asrc.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	signoff run signoff/akeley_asrc.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 project-checks:
 	$(MAKE) top-layer top-layer-fails
 	$(MAKE) gds-density gds-density-fails gds-finish-fails
-	$(MAKE) clock-report clock-report-fails CLOCK_ODB=$(FINAL_ODB)
+	$(MAKE) clock-report clock-report-fails clock-report-notree-fails CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) utilization utilization-fails UTILIZATION_ODB=$(FINAL_ODB)
 	$(MAKE) coef-latency coef-latency-fails xcheck xcheck-fails
 	$(MAKE) scan-shift scan-shift-fails SCAN_ODB=$(FINAL_ODB)
+	$(MAKE) check-floorplan check-floorplan-fails CHECK_ODB=$(FINAL_ODB)
+	$(MAKE) views views-fails release-reports
+
+# Hand-off views
+# GDS, LEF abstract, Liberty models, netlists, SPEF, SDC and the pad list, in
+# $(BUILD)/views. The parasitics are the sign-off run's own, one file for each
+# corner, and the Liberty models are timed on them, so the run in SIGNOFF_OUT
+# must have read this final database and GDS: scripts/views.py compares their
+# hashes with the run's report.
+VIEWS = $(WORK)/views
+VIEWS_ODB = $(FINAL_ODB)
+VIEWS_SESSION = ODB=$(VIEWS_ODB) OUT=$(VIEWS) $(OPENROAD) -no_init -exit -threads 4 scripts/views.tcl
+
+.PHONY: views views-fails release-reports
+
+views:
+	rm -rf $(VIEWS)
+	$(PYTHON) scripts/views.py collect --odb $(VIEWS_ODB) --gds $(CHIP_GDS) --signoff $(SIGNOFF_OUT) --out $(VIEWS)
+	STEP=layout $(VIEWS_SESSION)
+	STEP=sdc MODE=func LIBS="$(SLOW_LIBS)" $(VIEWS_SESSION)
+	STEP=sdc MODE=shift LIBS="$(SLOW_LIBS)" $(VIEWS_SESSION)
+	STEP=liberty CORNER=slow_1p08V_125C LIBS="$(SLOW_LIBS)" $(VIEWS_SESSION)
+	STEP=liberty CORNER=fast_1p32V_m40C LIBS="$(FAST_LIBS)" $(VIEWS_SESSION)
+	ODB=$(VIEWS_ODB) OUT=$(VIEWS)/akeley_asrc_pads.rst RUN="run $(notdir $(SIGNOFF_OUT)), $(BUILD)" \
+		$(OPENROAD) -no_init -exit -threads 1 scripts/pad_list.tcl
+	$(PYTHON) scripts/views.py check --out $(VIEWS) --manifest
+
+# A missing database must stop the views, and so must a view cut short or
+# left empty
+VIEWS_BROKEN = $(abspath $(CHECKS))/views_broken
+
+views-fails: views
+	@mkdir -p $(CHECKS)
+	$(MAKE) --no-print-directory views VIEWS=$(VIEWS_BROKEN) VIEWS_ODB=$(VIEWS_BROKEN).odb \
+		> $(CHECKS)/views_no_database.log 2>&1; status=$$?; cat $(CHECKS)/views_no_database.log; test $$status -ne 0
+	grep -q "^FAIL no database" $(CHECKS)/views_no_database.log
+	rm -rf $(VIEWS_BROKEN) && mkdir -p $(VIEWS_BROKEN)
+	ln -s $(VIEWS)/akeley_asrc* $(VIEWS_BROKEN)/
+	rm $(VIEWS_BROKEN)/akeley_asrc.lef $(VIEWS_BROKEN)/akeley_asrc_fast_1p32V_m40C.lib
+	head -c 4000 $(VIEWS)/akeley_asrc.lef > $(VIEWS_BROKEN)/akeley_asrc.lef
+	touch $(VIEWS_BROKEN)/akeley_asrc_fast_1p32V_m40C.lib
+	$(PYTHON) scripts/views.py check --out $(VIEWS_BROKEN) > $(CHECKS)/views_broken.log 2>&1; \
+		status=$$?; cat $(CHECKS)/views_broken.log; test $$status -ne 0
+	grep -q "^FAIL akeley_asrc.lef is cut off" $(CHECKS)/views_broken.log
+	grep -q "^FAIL akeley_asrc_fast_1p32V_m40C.lib is empty" $(CHECKS)/views_broken.log
+
+# Clock and timing excerpts for the release, from the final database and the
+# sign-off run in SIGNOFF_OUT
+release-reports:
+	OPENROAD=$(OPENROAD) $(PYTHON) scripts/release_reports.py --odb $(FINAL_ODB) --signoff $(SIGNOFF_OUT) \
+		--build $(BUILD) --slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)" --platform $(PLATFORM_DIR) \
+		--clock-out runs/release_clock.txt --timing-out runs/release_timing.txt

@@ -462,8 +462,11 @@ The SRAM macro is 784.48 um by 191.34 um (150,102 um2), and the logic is estimat
    die side      1,856 + 2 x (180 + 70 + 70 + 60) um = 2,616 um
 
 The four terms per side are the pad ring (180 um), the bond pads (70 um), the seal ring
-offset (70 um) and the core power ring (60 um). The first synthesis replaces the logic
-estimate and so sets the final core size.
+offset (70 um) and the core power ring (60 um). The first synthesis replaced the logic
+estimate (0.919 mm2 with scan flops, run r06), which gave a core of 2,026.08 um and a die
+of 2,790 um. That outline was frozen with the RTL and is now a goal of the specification
+(die area at most 7.79 mm2). ``flow/floorplan_size.py`` keeps it and stops when a netlist
+would fill more than 55% of the core.
 
 Macros
 ------
@@ -489,8 +492,18 @@ gaps:
 
 A corner bank's first 191 um of pin edge faces the end of the next side's bank. This
 costs a coefficient bank nothing, since it needs only one row of output registers, while
-every sample bank keeps its whole pin edge clear for its lane. The gaps are blocked to
-cells and their routing is checked at global route.
+every sample bank keeps its whole pin edge clear for its lane. The gaps hold no rows, so
+no cell is placed there, and their routing is checked at global route. They are cut out
+of the rows rather than blocked, because the global placer counts a placement blockage
+against every fence region. A corner channel keeps a band of rows 17 um deep along the
+corner bank's pin edge, 2 um of it the rows' halo, which holds the output registers of
+that bank's first 191 um of pins.
+
+Rows stop 2 um short of every bank on all four sides. The kit requires 1.8 um of PWell
+between NWell regions of different nets (NW.b1), and the deck sees a bank's NWell as a net
+of its own. The turned banks' NWell lies 1.6 um inside their outline, so a row that ran up
+to their edge left 1.6 um and broke the rule 366 times in run r09. With the 2 um cut the
+space is at least 3.6 um, and 2 um alone would hold the rule for an NWell at the outline.
 
 Logic
 -----
@@ -501,8 +514,17 @@ and repair, against a strip of 784 x 200 = 156,900 um2, so the strip is about ha
 Each coefficient bank's output register sits at its pin edge, and the interpolator and
 broadcast register sit at the core centre. A lane coefficient register at the far end of
 its strip is about 1.2 mm (Manhattan) from the broadcast register, which is one cycle of
-flight. The loop filter,
-scheduler and registers fill the centre. Receivers 0 and 1 lie west and 2 and 3 north,
+flight. The loop filter, scheduler and registers fill the centre.
+
+Synthesis keeps ``asrc_lane`` and ``asrc_coef`` as modules and then writes one flat
+netlist in which every cell carries its module path (``u_core.gen_lane[l].u_lane.`` and
+``u_core.u_coef.``). Global placement holds each lane's cells in a fence region, the band
+200 um deep along its sample bank's inner edge and as long as the bank, and the
+interpolator's cells, less the coefficient banks' output registers, in a square at the
+core centre sized for half density. The fences are lifted after global placement, so
+that repair, clock and antenna cells may go anywhere, and ``make check-floorplan`` holds
+each lane's cells to its strip within 10 um and every SRAM output's register to within
+100 um of its pin. Receivers 0 and 1 lie west and 2 and 3 north,
 next to their pads, the output buffer and transmitter east, and the SPI port south.
 
 Clock tree
@@ -539,8 +561,9 @@ The tree builder then grows one H-tree from the trunk's end with the gate copies
 free flops as its sinks, clusters of at most 8, and a small tree under each copy. Because
 a gated flop sees the gate and its small tree on top, the register tree's root gets
 buffers in front until the mean arrivals of gated and free flops agree. Each SRAM clock
-pin gets a buffer beside it, fed from the tree net whose arrival puts it nearest 0.15 ns
-ahead of the flop mean. Run r08 measured 0.49 ns of skew and 3.13 ns of insertion this
+pin gets a buffer beside it, fed from the tree net whose arrival puts it nearest the lead
+ahead of the flop mean. The routed pins came 0.03 to 0.12 ns further ahead than the
+placement estimate of that step (run r11), so the step aims at 0.08 ns to land near 0.15. Run r08 measured 0.49 ns of skew and 3.13 ns of insertion this
 way.
 
 Hold at the SRAM inputs
@@ -596,6 +619,15 @@ west banks have those pins horizontal, so vertical TopMetal1 straps cross them w
 stacks from Metal4. ``VDD!`` reaches only 38.8 um in from the pin edge, so every bank has
 a strap pair inside that band. Signals route on Metal1 to Metal5. Static IR drop is held
 within 3% per rail, measured from the supply pads.
+
+Every one of the sixteen core supply pads has a strap of its own to its net's side of
+the ring, 16 to 20 um wide on TopMetal1 or TopMetal2, with TopVia2 arrays where it changes
+layer. The ring's own pad connection is not used, because it puts a strap on the layer
+above the pad's top pin. That skipped every VDD pad, whose pin reaches TopMetal2, and on
+the north and south sides its straps ended short of the ring and were dropped, so only
+the east and west VSS pads were joined (up to run r11). ``make check-floorplan`` lists each
+pad with its strap. A strap carries at most 9 mA, far below the 240 mA that 16 um of
+TopMetal1 or TopMetal2 allows.
 
 Sign-off
 ========

@@ -41,7 +41,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # by repair_design.
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-export SYNTH_HIERARCHICAL = 0
+# The lanes and the interpolator stay modules until the netlist is written,
+# so that their cells carry the module path and placement can hold each one
+# to its region (flow/regions.tcl). flow/synth_keep.tcl marks them.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 export DONT_USE_CELLS = sg13g2_IOPad*
 
@@ -51,6 +56,7 @@ export DONT_BUFFER_PORTS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
@@ -59,7 +65,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_off.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/read_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
@@ -85,7 +93,7 @@ export CTS_HOLD_MARGIN = 0.03
 # gates are copied (3.9 ns of slew and -1.56 ns at the gating check in run
 # r09), and the last hold misses at the SRAM inputs.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -21,7 +21,12 @@ proc ::detailed_placement {args} {
 
 set ::akeley_gate_group 16
 set ::akeley_trunk_stages 6
-set ::akeley_sram_lead 0.15
+
+# SRAM lead at this step
+# The plan's lead is 0.15 ns. Routed, the pins came 0.03 to 0.12 ns further
+# ahead of the flop mean than this step's placement estimate (r11: 0.18 to
+# 0.27 ns, and coefficient bank 2 at 0.35 set the skew), so the taps aim short.
+set ::akeley_sram_lead 0.08
 
 # Split sinks into groups of at most size by halving along the longer side
 proc ::akeley_split {items size} {

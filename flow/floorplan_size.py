@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Size the core and die from the synthesized netlist's area, for flow/config.mk."""
+"""Core and die for flow/config.mk: the outline frozen with the RTL, held to the synthesized area."""
 import math
 import os
 import re
 import sys
 
 UTILIZATION = 0.52
+
+# Outline frozen with the RTL (core side from the r06 synthesis at 52%)
+FROZEN_SIDE = 2026.08
+MAX_UTILIZATION = 0.55
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SRAM_WIDTH, SRAM_HEIGHT = 784.48, 191.34
 
@@ -67,9 +71,12 @@ def main():
         logic += count * area
     macros = counts.get(SRAM, 0) * SRAM_WIDTH * SRAM_HEIGHT
 
-    side = math.sqrt((logic + macros) / UTILIZATION)
-    pinwheel = 2 * SRAM_WIDTH + SRAM_HEIGHT + 2 * MIN_GAP
-    side = snap(max(side, pinwheel), SIDE_STEP)
+    needed = snap(max(math.sqrt((logic + macros) / UTILIZATION), 2 * SRAM_WIDTH + SRAM_HEIGHT + 2 * MIN_GAP), SIDE_STEP)
+    side = FROZEN_SIDE
+    utilization = (logic + macros) / side ** 2
+    if utilization > MAX_UTILIZATION:
+        sys.exit(f"FAIL the netlist needs a {needed} um core at 52%: "
+                 f"{100 * utilization:.1f}% of the frozen {side} um core")
 
     margin = SEAL + BOND + PAD + RING
     core_x = snap(margin, SITE_X)
@@ -77,7 +84,7 @@ def main():
     die = snap(max(core_x, core_y) * 2 + side, 1.0)
 
     print(f"# logic {logic:.0f} um2, macros {macros:.0f} um2, "
-          f"utilization {100 * (logic + macros) / side ** 2:.1f}% in a {side} um core")
+          f"utilization {100 * utilization:.1f}% in the frozen {side} um core ({needed} um at 52%)")
     print(f"export DIE_AREA = 0 0 {die} {die}")
     print(f"export CORE_AREA = {core_x} {core_y} {round(core_x + side, 3)} {round(core_y + side, 3)}")
 

@@ -59,16 +59,22 @@ dict for {bank place} $places {
 
 # Blocked gaps
 # The channel between the two banks of a side and the corner channel after
-# them carry the wiring from the pads, so no cell is placed there.
+# them carry the wiring from the pads, so no cell is placed there. A corner
+# bank's first 191 um of pin edge faces a corner channel, which keeps a band of
+# rows 17 um deep along that edge for the bank's output registers (2 um of it
+# is the rows' halo).
+set band 17.0
 set gaps [list \
     [list [expr {$x0 + $length}] $y0 [expr {$x0 + $length + $gap}] [expr {$y0 + $depth}]] \
-    [list [expr {$x1 - $depth - $gap}] $y0 [expr {$x1 - $depth}] [expr {$y0 + $depth}]] \
+    [list [expr {$x1 - $depth - $gap}] $y0 [expr {$x1 - $depth - $band}] [expr {$y0 + $depth}]] \
     [list [expr {$x1 - $depth}] [expr {$y0 + $length}] $x1 [expr {$y0 + $length + $gap}]] \
-    [list [expr {$x1 - $depth}] [expr {$y1 - $depth - $gap}] $x1 [expr {$y1 - $depth}]] \
+    [list [expr {$x1 - $depth}] [expr {$y1 - $depth - $gap}] $x1 [expr {$y1 - $depth - $band}]] \
     [list [expr {$x1 - $length - $gap}] [expr {$y1 - $depth}] [expr {$x1 - $length}] $y1] \
-    [list [expr {$x0 + $depth}] [expr {$y1 - $depth}] [expr {$x0 + $depth + $gap}] $y1] \
+    [list [expr {$x0 + $depth + $band}] [expr {$y1 - $depth}] [expr {$x0 + $depth + $gap}] $y1] \
     [list $x0 [expr {$y1 - $length - $gap}] [expr {$x0 + $depth}] [expr {$y1 - $length}]] \
-    [list $x0 [expr {$y0 + $depth}] [expr {$x0 + $depth}] [expr {$y0 + $depth + $gap}]]]
+    [list $x0 [expr {$y0 + $depth + $band}] [expr {$x0 + $depth}] [expr {$y0 + $depth + $gap}]]]
 foreach gap_box $gaps {
     create_blockage -region $gap_box
 }
+
+source [file join [file dirname [info script]] regions.tcl]

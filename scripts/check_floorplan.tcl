@@ -131,27 +131,169 @@ foreach {bank edge orientation order} $plan {
     check {$pin_edge eq $facing} "$bank pin edge faces $pin_edge, towards the centre is $facing"
 }
 
-# Blocked gaps: every channel between banks holds a hard blockage and no cell
-set blocked {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        lappend blocked [$blockage getBBox]
+# Lane strips and the interpolator
+# Each lane's cells lie in the 200 um strip along its sample bank's pin edge,
+# and the broadcast register near the core centre (floorplan plan). Legalizing
+# after the fences are lifted moved cells up to 10 um (run r12), hence the tolerance.
+set strip_depth 200.0
+set strip_tolerance 20.0
+set lane_boxes [dict create]
+set broadcast {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || ![$inst isPlaced]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {^u_core\.gen_lane\\?\[(\d)\\?\]\.u_lane\.} $name -> lane]} {
+        set box [$inst getBBox]
+        if {[dict exists $lane_boxes $lane]} {
+            lassign [dict get $lane_boxes $lane] x0 y0 x1 y1 count
+            dict set lane_boxes $lane [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}] [incr count]]
+        } else {
+            dict set lane_boxes $lane [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
+        }
+    } elseif {[regexp {^u_core\.u_coef\.coefficient\\?\[} $name]} {
+        lappend broadcast $inst
     }
 }
-check {[llength $blocked] == 8} "eight blocked gaps between the banks ([llength $blocked])"
+for {set lane 0} {$lane < 4} {incr lane} {
+    if {![dict exists $banks S$lane] || ![dict exists $lane_boxes $lane]} {
+        check {0} "lane $lane cells and sample bank found"
+        continue
+    }
+    set bank [dict get $banks S$lane]
+    set box [$bank getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] bx0 by0 bx1 by1
+    set depth [expr {$strip_depth + 2.5 + $strip_tolerance}]
+    set t $strip_tolerance
+    switch [$bank getOrient] {
+        MX   { set strip [list [expr {$bx0 - $t}] $by1 [expr {$bx1 + $t}] [expr {$by1 + $depth}]] }
+        R0   { set strip [list [expr {$bx0 - $t}] [expr {$by0 - $depth}] [expr {$bx1 + $t}] $by0] }
+        R270 { set strip [list [expr {$bx0 - $depth}] [expr {$by0 - $t}] $bx0 [expr {$by1 + $t}]] }
+        R90  { set strip [list $bx1 [expr {$by0 - $t}] [expr {$bx1 + $depth}] [expr {$by1 + $t}]] }
+        default { set strip {0 0 0 0} }
+    }
+    lassign [dict get $lane_boxes $lane] x0 y0 x1 y1 count
+    lassign [list [um $x0] [um $y0] [um $x1] [um $y1]] x0 y0 x1 y1
+    lassign $strip sx0 sy0 sx1 sy1
+    check {$x0 >= $sx0 && $y0 >= $sy0 && $x1 <= $sx1 && $y1 <= $sy1} [format \
+        "lane %d: %d cells in %.1f %.1f %.1f %.1f um, strip %.1f %.1f %.1f %.1f um" \
+        $lane $count $x0 $y0 $x1 $y1 $sx0 $sy0 $sx1 $sy1]
+}
+set far 0
+set centre_limit 200.0
+foreach inst $broadcast {
+    set box [$inst getBBox]
+    set distance [expr {max(abs([um [expr {([$box xMin] + [$box xMax]) / 2 - $centre_x}]]), \
+        abs([um [expr {([$box yMin] + [$box yMax]) / 2 - $centre_y}]]))}]
+    if {$distance > $centre_limit} {
+        incr far
+    }
+}
+check {[llength $broadcast] > 0 && $far == 0} \
+    "broadcast register within $centre_limit um of the core centre in x and y ($far of [llength $broadcast] bits beyond)"
+
+# Read registers at the bank pins
+# Every A_DOUT load is a read register's D pin within 100 um of the pin
+# (Manhattan), which keeps the output's wire well inside its 64 fF limit.
+# Antenna diodes are not counted, a repair buffer is.
+set read_limit 100.0
+foreach {bank edge orientation order} $plan {
+    if {![dict exists $banks $bank]} {
+        continue
+    }
+    set worst 0.0
+    set worst_name ""
+    set loads 0
+    set other 0
+    foreach iterm [[dict get $banks $bank] getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        foreach load [[$iterm getNet] getITerms] {
+            set master [[[$load getInst] getMaster] getName]
+            if {![$load isInputSignal] || [string match *antenna* $master]} {
+                continue
+            }
+            incr loads
+            if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_sdf* $master]} {
+                incr other
+            }
+            set box [$load getBBox]
+            set distance [expr {abs([um [expr {([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2}]]) \
+                + abs([um [expr {([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2}]])}]
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_name [[$load getInst] getName]
+            }
+        }
+    }
+    check {$loads > 0 && $other == 0 && $worst <= $read_limit} [format \
+        "%s read registers at the pins: %d loads, %d not a register's D, farthest %.1f um %s" \
+        $bank $loads $other $worst $worst_name]
+}
+
+# Rows clear of the banks
+# No row comes within 2 um of a bank, so that NW.b1's 1.8 um holds.
+set row_halo 2.0
+set close_rows 0
+foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set h [expr {round($row_halo * $dbu)}]
+        if {[$rbox xMin] < [$box xMax] + $h && [$rbox xMax] > [$box xMin] - $h
+            && [$rbox yMin] < [$box yMax] + $h && [$rbox yMax] > [$box yMin] - $h} {
+            incr close_rows
+        }
+    }
+}
+check {$close_rows == 0} "no row within $row_halo um of a bank ($close_rows)"
+
+# Gaps between the banks: no row and no cell in any of the eight channels
+# Each channel lies between two banks of a side, or between a side's last bank
+# and the next side's first, as deep as a bank. A corner channel leaves a band
+# of 17 um along the corner bank's pin edge for its output registers.
+set band 17.0
+set length [um [[[dict get $banks C0] getMaster] getWidth]]
+set depth [um [[[dict get $banks C0] getMaster] getHeight]]
+lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] x0 y0 x1 y1
+set gap [expr {($x1 - $x0 - 2 * $length - $depth) / 2}]
+set gaps [list \
+    [list [expr {$x0 + $length}] $y0 [expr {$x0 + $length + $gap}] [expr {$y0 + $depth}]] \
+    [list [expr {$x1 - $depth - $gap}] $y0 [expr {$x1 - $depth - $band}] [expr {$y0 + $depth}]] \
+    [list [expr {$x1 - $depth}] [expr {$y0 + $length}] $x1 [expr {$y0 + $length + $gap}]] \
+    [list [expr {$x1 - $depth}] [expr {$y1 - $depth - $gap}] $x1 [expr {$y1 - $depth - $band}]] \
+    [list [expr {$x1 - $length - $gap}] [expr {$y1 - $depth}] [expr {$x1 - $length}] $y1] \
+    [list [expr {$x0 + $depth + $band}] [expr {$y1 - $depth}] [expr {$x0 + $depth + $gap}] $y1] \
+    [list $x0 [expr {$y1 - $length - $gap}] [expr {$x0 + $depth}] [expr {$y1 - $length}]] \
+    [list $x0 [expr {$y0 + $depth + $band}] [expr {$x0 + $depth}] [expr {$y0 + $depth + $gap}]]]
+proc inside_gap {box} {
+    foreach gap $::gaps {
+        lassign $gap gx0 gy0 gx1 gy1
+        if {[um [$box xMin]] < $gx1 - 0.01 && [um [$box xMax]] > $gx0 + 0.01
+            && [um [$box yMin]] < $gy1 - 0.01 && [um [$box yMax]] > $gy0 + 0.01} {
+            return 1
+        }
+    }
+    return 0
+}
+check {$gap >= 40.0} [format "gaps between the banks %.2f um wide" $gap]
+set gap_rows 0
+foreach row [$block getRows] {
+    incr gap_rows [inside_gap [$row getBBox]]
+}
+check {$gap_rows == 0} "no row inside a gap between the banks ($gap_rows)"
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad] || ![$inst isPlaced]} {
         continue
     }
-    set box [$inst getBBox]
-    foreach gap $blocked {
-        if {[$box xMin] < [$gap xMax] && [$box xMax] > [$gap xMin] && [$box yMin] < [$gap yMax] && [$box yMax] > [$gap yMin]} {
-            incr intruders
-        }
-    }
+    incr intruders [inside_gap [$inst getBBox]]
 }
-check {$intruders == 0} "no cell inside a blocked gap ($intruders)"
+check {$intruders == 0} "no cell inside a gap between the banks ($intruders)"
 
 # Pad ring order
 set ring {
@@ -290,6 +432,9 @@ set missing [expr {[llength $flops] - [dict size $on_chain]}]
 set twice [llength [lsearch -all -inline -not [dict values $on_chain] 1]]
 check {[llength $plain_flops] == 0} "every flop is a scan flop ([llength $plain_flops] plain)"
 check {$missing == 0 && $twice == 0} "every scan flop on exactly one chain ([llength $flops] flops, $missing off, $twice twice)"
+
+# Supply pads strapped to the core ring
+source [file join [file dirname [info script]] check_pad_straps.tcl]
 
 puts "[expr {$failures ? "FLOORPLAN CHECK FAIL" : "FLOORPLAN CHECK PASS"}] ($failures failed)"
 exit [expr {$failures ? 1 : 0}]
