@@ -207,15 +207,12 @@ GP_ODB = $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: test model-test function-checks ci-flow-check early-placed
 
+# The function checks run beside the flow, and the checks on the placed
+# database beside each other.
 test:
-	$(MAKE) model-test
-	$(MAKE) function-checks
-	$(MAKE) place
-	$(MAKE) ci-flow-check ci-flow-fails
-	$(MAKE) early-placed
-	$(MAKE) check-floorplan check-floorplan-fails
-	$(MAKE) coef-latency coef-latency-fails
-	$(MAKE) xcheck xcheck-fails
+	$(MAKE) -j 3 --output-sync=target model-test function-checks place
+	$(MAKE) -j 4 --output-sync=target ci-flow-check ci-flow-fails early-placed check-floorplan check-floorplan-fails \
+		coef-latency coef-latency-fails xcheck xcheck-fails
 
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model

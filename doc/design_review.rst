@@ -179,7 +179,9 @@ A second reading of the fixed plan found five more cases.
      - serious
      - The shift mode leaves ``scan_en`` free, so capture paths between all domains,
        which run on ``mclk`` in test mode, are timed, and the flow repairs their hold.
-     - flow run r06 (shift setup +1.71 ns at placement); hold after the tree is still open
+     - flow run r06 (shift setup +1.71 ns at placement); after the tree, ``slack`` in run
+       r11 met shift-mode hold at every corner: +0.139 ns slow, +0.071 ns typical,
+       +0.030 ns fast, all at a lane's sample bank ``A_DIN``
    * - C5
      - Loss of the house word clock was never detected, because the stale check ran
        only at house events.
@@ -187,3 +189,72 @@ A second reading of the fixed plan found five more cases.
      - Every 2,048 MCLK cycles a tick from the timebase runs the stale check on all five
        contexts.
      - model tests, bench clocks
+
+Reading the routed runs r06 to r11 found six more cases, each against the chip as built
+rather than the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The lanes ignored their strips. Flat synthesis left only the lane flops named, and
+       in r11 lane 1's read register sat 1,103 um from its sample bank's ``A_DOUT`` pins,
+       while lane 3's ``A_DOUT[33]`` drove 68.4 fF against 64.
+     - serious
+     - Synthesis keeps ``asrc_lane`` and ``asrc_coef`` as modules and writes every cell
+       with its module path. Global placement fences each lane into the 200 um strip
+       along its sample bank and the interpolator into the core centre, and the read
+       registers are moved to their pins before the repair after placement.
+     - ``make check-floorplan`` (lane strips, read registers within 100 um of their pins,
+       broadcast register at the centre), runs r12 and r13
+   * - L2
+     - Rows ran into the turned banks' NWell. The decks found ``NW.b1`` 366 times in the
+       1.6 um between a row's last cell and the NWell of an east or west bank (r09, r11).
+     - serious
+     - Rows stop 2 um short of every bank on all sides (Floorplan, Macros, in the
+       specification).
+     - ``drc``; ``make check-floorplan`` (no row within 2 um of a bank)
+   * - L3
+     - Only the east and west VSS pads reached the core ring by a strap. The north and
+       south pads and every VDD pad fed the core through the pad cells' rails, so the IR
+       figure rested on four of sixteen pads.
+     - serious
+     - Every core supply pad gets a strap of its own to its net's side of the ring.
+     - ``make check-floorplan`` (each of the 16 pads with its strap); ``ir`` per rail
+   * - L4
+     - The layout picture matched no lane, since the database escapes the brackets in the
+       names, so the data flow could not be read from it.
+     - minor
+     - ``scripts/layout_picture.py`` compares unescaped names and draws each lane, the
+       interpolator, loop filter, scheduler and output buffer in a colour of its own, with
+       a legend.
+     - ``runs/placed.png``, ``runs/routed.png``
+   * - L5
+     - ``make clock-report`` passed with zeros on a database without a tree.
+     - minor
+     - The report always propagates the clocks and fails when a sink has no buffer after
+       the MCLK pad.
+     - ``make clock-report-notree-fails`` (tree removed)
+   * - L6
+     - Mutant 100 (``tick_hit`` held at 1) survived, because no run wrote a context while
+       the latest event's context had T ahead of its event.
+     - minor
+     - ``tests/cases/context_ahead.vec`` does that, in the ``r6`` run. Mutants 0, 7, 9 and
+       13 need an input that the specification forbids or leaves undefined, which
+       ``runs/m03_mutants.rst`` states for each.
+     - mutants check, run m03
+   * - L7
+     - Antenna diodes, placed after the repair at global route, put a repair buffer at
+       304.6 fF against 300 (r11). Repairing once more after them split 30 nets into
+       weak ``buf_1`` branches, because the resizer counts a diode as a load, and cost
+       1.5 ns of setup (r12).
+     - serious
+     - After the diodes, design and then timing are repaired, and the new cells are
+       legalized and routed incrementally.
+     - ``electrical``, ``slack``

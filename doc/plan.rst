@@ -495,9 +495,12 @@ costs a coefficient bank nothing, since it needs only one row of output register
 every sample bank keeps its whole pin edge clear for its lane. The gaps hold no rows, so
 no cell is placed there, and their routing is checked at global route. They are cut out
 of the rows rather than blocked, because the global placer counts a placement blockage
-against every fence region. A corner channel keeps a band of rows 17 um deep along the
-corner bank's pin edge, 2 um of it the rows' halo, which holds the output registers of
-that bank's first 191 um of pins.
+against every fence region. A corner channel keeps a band of rows along the corner bank's
+pin edge, 2 um of it the rows' halo, which holds the output registers of that bank's
+first 191 um of pins. Beside the upright banks C0 and C2 the band is 17 um deep, four
+rows across the channel. Beside the turned banks C1 and C3 the rows cross the band, so
+it is 38 um wide to hold two scan flops of 16.8 um in every row (run r13 had 17 um there,
+and those registers landed 236 to 255 um from their pins).
 
 Rows stop 2 um short of every bank on all four sides. The kit requires 1.8 um of PWell
 between NWell regions of different nets (NW.b1), and the deck sees a bank's NWell as a net

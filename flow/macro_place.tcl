@@ -61,18 +61,20 @@ dict for {bank place} $places {
 # The channel between the two banks of a side and the corner channel after
 # them carry the wiring from the pads, so no cell is placed there. A corner
 # bank's first 191 um of pin edge faces a corner channel, which keeps a band of
-# rows 17 um deep along that edge for the bank's output registers (2 um of it
-# is the rows' halo).
-set band 17.0
+# rows along that edge for the bank's output registers, 2 um of it the rows'
+# halo. Along a turned bank the rows cross the band, whose 38 um then hold two
+# scan flops (16.8 um) a row; along an upright bank 17 um give four rows.
+set band_upright 17.0
+set band_turned 38.0
 set gaps [list \
     [list [expr {$x0 + $length}] $y0 [expr {$x0 + $length + $gap}] [expr {$y0 + $depth}]] \
-    [list [expr {$x1 - $depth - $gap}] $y0 [expr {$x1 - $depth - $band}] [expr {$y0 + $depth}]] \
+    [list [expr {$x1 - $depth - $gap}] $y0 [expr {$x1 - $depth - $band_turned}] [expr {$y0 + $depth}]] \
     [list [expr {$x1 - $depth}] [expr {$y0 + $length}] $x1 [expr {$y0 + $length + $gap}]] \
-    [list [expr {$x1 - $depth}] [expr {$y1 - $depth - $gap}] $x1 [expr {$y1 - $depth - $band}]] \
+    [list [expr {$x1 - $depth}] [expr {$y1 - $depth - $gap}] $x1 [expr {$y1 - $depth - $band_upright}]] \
     [list [expr {$x1 - $length - $gap}] [expr {$y1 - $depth}] [expr {$x1 - $length}] $y1] \
-    [list [expr {$x0 + $depth + $band}] [expr {$y1 - $depth}] [expr {$x0 + $depth + $gap}] $y1] \
+    [list [expr {$x0 + $depth + $band_turned}] [expr {$y1 - $depth}] [expr {$x0 + $depth + $gap}] $y1] \
     [list $x0 [expr {$y1 - $length - $gap}] [expr {$x0 + $depth}] [expr {$y1 - $length}]] \
-    [list $x0 [expr {$y0 + $depth + $band}] [expr {$x0 + $depth}] [expr {$y0 + $depth + $gap}]]]
+    [list $x0 [expr {$y0 + $depth + $band_upright}] [expr {$x0 + $depth}] [expr {$y0 + $depth + $gap}]]]
 foreach gap_box $gaps {
     create_blockage -region $gap_box
 }

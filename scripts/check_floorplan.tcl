@@ -255,21 +255,23 @@ check {$close_rows == 0} "no row within $row_halo um of a bank ($close_rows)"
 # Gaps between the banks: no row and no cell in any of the eight channels
 # Each channel lies between two banks of a side, or between a side's last bank
 # and the next side's first, as deep as a bank. A corner channel leaves a band
-# of 17 um along the corner bank's pin edge for its output registers.
-set band 17.0
+# along the corner bank's pin edge for its output registers, 38 um beside a
+# turned bank and 17 um beside an upright one.
+set band_upright 17.0
+set band_turned 38.0
 set length [um [[[dict get $banks C0] getMaster] getWidth]]
 set depth [um [[[dict get $banks C0] getMaster] getHeight]]
 lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] x0 y0 x1 y1
 set gap [expr {($x1 - $x0 - 2 * $length - $depth) / 2}]
 set gaps [list \
     [list [expr {$x0 + $length}] $y0 [expr {$x0 + $length + $gap}] [expr {$y0 + $depth}]] \
-    [list [expr {$x1 - $depth - $gap}] $y0 [expr {$x1 - $depth - $band}] [expr {$y0 + $depth}]] \
+    [list [expr {$x1 - $depth - $gap}] $y0 [expr {$x1 - $depth - $band_turned}] [expr {$y0 + $depth}]] \
     [list [expr {$x1 - $depth}] [expr {$y0 + $length}] $x1 [expr {$y0 + $length + $gap}]] \
-    [list [expr {$x1 - $depth}] [expr {$y1 - $depth - $gap}] $x1 [expr {$y1 - $depth - $band}]] \
+    [list [expr {$x1 - $depth}] [expr {$y1 - $depth - $gap}] $x1 [expr {$y1 - $depth - $band_upright}]] \
     [list [expr {$x1 - $length - $gap}] [expr {$y1 - $depth}] [expr {$x1 - $length}] $y1] \
-    [list [expr {$x0 + $depth + $band}] [expr {$y1 - $depth}] [expr {$x0 + $depth + $gap}] $y1] \
+    [list [expr {$x0 + $depth + $band_turned}] [expr {$y1 - $depth}] [expr {$x0 + $depth + $gap}] $y1] \
     [list $x0 [expr {$y1 - $length - $gap}] [expr {$x0 + $depth}] [expr {$y1 - $length}]] \
-    [list $x0 [expr {$y0 + $depth + $band}] [expr {$x0 + $depth}] [expr {$y0 + $depth + $gap}]]]
+    [list $x0 [expr {$y0 + $depth + $band_upright}] [expr {$x0 + $depth}] [expr {$y0 + $depth + $gap}]]]
 proc inside_gap {box} {
     foreach gap $::gaps {
         lassign $gap gx0 gy0 gx1 gy1
