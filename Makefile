@@ -18,7 +18,9 @@ FLOORPLAN_SIZE := $(WORK)/floorplan_size.mk
 
 # Routing repeats exactly only at a fixed thread count, so it has its own.
 ROUTE_CORES ?= 12
-ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS lists its steps as goals of one make, so it runs serially whatever -j
+# the caller gave (make test runs targets side by side).
+ORFS_BASE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(WORK) \
 	VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
