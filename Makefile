@@ -231,7 +231,7 @@ early-placed:
 	signoff run signoff/akeley_asrc.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_EARLY_OUT)
 
 # Clock tree, routing and GDS
-CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl
+CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl flow/set_rc.tcl
 ROUTE_INPUTS = flow/global_route_layers.tcl flow/global_route_post.tcl
 FINAL_INPUTS = flow/final_names.tcl
 GDS_INPUTS = scripts/gds_finish.py
@@ -244,18 +244,22 @@ final: $(STAMPS)/final.done
 gds: $(STAMPS)/gds.done
 
 # Tree, then setup and hold repair with the tree built
+# From the tree on, the flow times with sign-off's corner parasitics
+# (flow/set_rc.tcl); placement keeps the platform's nominal figures.
+CORNER_RC = LAYER_PARASITICS_FILE=$(abspath flow/set_rc.tcl)
+
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
-	$(ORFS) SKIP_REPORT_METRICS=1 do-cts
+	$(ORFS) $(CORNER_RC) SKIP_REPORT_METRICS=1 do-cts
 	touch $@
 
 # Global route, antenna repair, detailed route and filler cells
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
-	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1 do-route
+	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) $(CORNER_RC) SKIP_REPORT_METRICS=1 do-route
 	touch $@
 
 # Final report and the flow's GDS
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
-	$(ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/final_names.tcl) do-finish do-gds
+	$(ORFS) $(CORNER_RC) PRE_FINAL_REPORT_TCL=$(abspath flow/final_names.tcl) do-finish do-gds
 	touch $@
 
 # Seal ring and fill on the flow's GDS

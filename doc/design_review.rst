@@ -250,11 +250,13 @@ rather than the plan.
        ``runs/m03_mutants.rst`` states for each.
      - mutants check, run m03
    * - L7
-     - Antenna diodes, placed after the repair at global route, put a repair buffer at
-       304.6 fF against 300 (r11). Repairing once more after them split 30 nets into
-       weak ``buf_1`` branches, because the resizer counts a diode as a load, and cost
-       1.5 ns of setup (r12).
+     - Pins over their load limit at sign-off (r11: a repair buffer at 304.6 fF against
+       300). Sign-off scales capacitance by 1.12 at the slow corner and by 0.88 at the
+       fast one, while the flow repaired on the platform's nominal figures
+       (304.6 / 1.12 = 272 fF). A repair after the antenna diodes, tried first, split 30
+       nets into weak ``buf_1`` branches, since the resizer counts a diode as a load, and
+       cost 1.5 ns of setup (r12).
      - serious
-     - After the diodes, design and then timing are repaired, and the new cells are
-       legalized and routed incrementally.
+     - From the tree on, the flow times with sign-off's corner parasitics and via
+       resistances (``flow/set_rc.tcl``). Only timing is repaired after the diodes.
      - ``electrical``, ``slack``
