@@ -8,8 +8,7 @@ channels to the rate of a house word clock, does all its processing on one core 
 (MCLK, 115.2 MHz) and is set up over SPI. These notes are for the package, board and
 test engineers. The ports, registers and board timing are specified in the Akeley-ASRC
 interface document, and the design itself in the Akeley-ASRC specification. Figures
-below name the run that measured them. Run r11 is the latest whole sign-off run, on the
-final database in ``build/r10``.
+below name the run that measured them.
 
 Supplies and pads
 =================
@@ -78,11 +77,10 @@ the specification's house tolerance of 192 kHz + 1,000 ppm 39 cycles are left fo
 hand-over to ``house_bclk`` (Akeley-ASRC specification, Frame schedule). A slower MCLK
 eats into those cycles and ends in overruns.
 
-From the pad, MCLK reaches the flops 2.34 to 3.04 ns later at the slow corner and 1.02
-to 1.32 ns later at the fast corner. The SRAM clock pins lead the flop mean by 0.18 to
-0.28 ns at slow. The skew was 0.599 ns at slow, against the specification's 0.6 ns
-(run r11, ``make release-reports`` on the sign-off run's parasitics, in
-``runs/release_clock.txt``).
+Insertion from the pad to every flop and SRAM clock pin, the SRAM pins' lead on the flop
+mean and the skew, at the slow and fast corners, are in ``runs/release_clock.txt``
+(``make release-reports`` on the sign-off run's parasitics), against the specification's
+0.6 ns of skew and 3.5 ns of insertion.
 
 Power-up
 ========
@@ -268,58 +266,12 @@ say so in their first line.
 Sign-off status
 ===============
 
-Run r11 ended ``SIGNOFF FAIL``: 26 checks passed, and ``routing``, ``drc``,
-``electrical`` and ``record`` failed. Each miss was listed in ``signoff/pending`` with its
-figure. A closure run is in progress, and the right-hand column below is kept for the
-release run's figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 52 22
-
-   * - Item
-     - Run r11
-     - Release run
-   * - Verdict
-     - ``SIGNOFF FAIL`` (routing, drc, electrical, record)
-     - (release run)
-   * - Worst setup, both modes, three corners
-     - +0.144 ns (``func``, slow)
-     - (release run)
-   * - Worst hold, both modes, three corners
-     - +0.030 ns (``func`` and ``shift``, fast)
-     - (release run)
-   * - MCLK skew and insertion, slow
-     - 0.599 ns and 3.042 ns (limits 0.6 and 3.5 ns)
-     - (release run)
-   * - Hold buffers
-     - 0.35% of cell area (limit 8%)
-     - (release run)
-   * - Static IR drop
-     - 0.38% on VDD, 0.33% on VSS (limit 3%)
-     - (release run)
-   * - ``routing``
-     - fail: ``top_layer`` counts the 40 signal pins on the TopMetal2 bond pads, while no signal wire lies above Metal5 (``make top-layer``)
-     - (release run)
-   * - ``drc``
-     - not judged: the kit's extra rule deck had not finished after 180 minutes
-     - (release run)
-   * - ``electrical``
-     - fail: 3 pins over their load limit at the slow corner, worst 304.6 fF against 300 on a repair buffer and 68.37 fF against 64 on lane 3's SRAM ``A_DOUT[33]``
-     - (release run)
-   * - ``record``
-     - fail: no row in ``runs/signoff.csv``
-     - (release run)
-   * - Scan shift (``make scan-shift``)
-     - does not run on the final database
-     - (release run)
-
-Release figures
----------------
-
-This section is kept for the release run. It will name the run and its commit, give its
-verdict and replace the column above, and its ``make views`` and ``make release-reports``
-output will be the hand-off.
+The chip is signed off only when one ``make signoff`` from a clean checkout ends with
+``SIGNOFF PASS`` and the project's own checks pass. The verdict of the latest whole run,
+its figures and its commit stand in the README's targets table, every miss with its
+figure and cause in ``signoff/pending``, and the run records in ``runs/``. The clock and
+timing excerpts in ``runs/release_clock.txt`` and ``runs/release_timing.txt`` name the
+run that wrote them in their first line.
 
 Known limits
 ============
@@ -331,18 +283,7 @@ Known limits
   stays open, and a decimation stage ahead of the 128-tap filter is the planned fix.
 * Capture in test mode is timed at 40 ns only, so there is no at-speed test, and the
   SRAMs are covered by neither scan nor BIST.
-* The scan shift simulation through the chains passes on the placed database but does
-  not yet run on the final one (``make scan-shift`` stops at a lockup latch), so the
-  chains of the final netlist rest on the shift mode's static timing alone.
-* DRC could not be judged in run r11. The decks of run r09 found ``NW.b1`` 366 times in
-  the 1.6 um between the last cell of each row and the NWell of the turned east and west
-  banks, which a row cut of about 2 um will clear, and ``Pad.fR`` 854 times between the
-  kit's bond pads and I/O cells.
-* Three pins are over their load limit at the slow corner (run r11, above).
-* MCLK skew at the slow corner leaves 1 ps against the specification's 0.6 ns with the
-  sign-off run's parasitics (0.599 ns). The flow's own extraction gives 0.570 ns.
 * The IR check assumes ideal supplies at all sixteen core pads and leaves out the pads'
-  own current. On the north and south sides the supply pads feed the core through the
-  pad cells' own rails, which the check does not model, and IOVDD and IOVSS are not
-  analysed.
+  own current, and IOVDD and IOVSS are not analysed. Each core pad has its own strap to
+  the core ring, so the check's sources are the pads themselves.
 * The board load on an output must stay within the pad's tables, at most 15 pF.

@@ -32,11 +32,13 @@ run    commit    bench  lines      branches    mutants (all)    mutants (control
 =====  ========  =====  =========  ==========  ===============  ================
 m01    c99514c   12/12  99.4%      98.0%       19/30            18/20
 m02    76a0502   12/12  99.4%      98.4%       26/30            19/20
+m03    wt 15:26  12/12  --         --          26/30            20/20
 =====  ========  =====  =========  ==========  ===============  ================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
-``r11_signoff.txt`` (the whole sign-off run's verdict), ``m01_mutants.rst`` (m01 and
-m02). The pictures ``placed.png`` (r06), ``cts.png`` (r07, after the tree) and
-``routed.png`` (r11) are drawn by ``scripts/layout_picture.py``.
+``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
+r14), ``r14_signoff.txt``, ``m01_mutants.rst`` (m01 and m02), ``m03_mutants.rst``.
+The pictures ``placed.png`` (r14), ``cts.png`` (r07, after the tree) and ``routed.png``
+(r14) are drawn by ``scripts/layout_picture.py``.

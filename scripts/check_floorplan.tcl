@@ -63,7 +63,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[string match sg13g2_IOPad* $name] || [string match "*Filler*" $name]
-        || [string match sg13g2_Corner $name] || [string match bondpad* $name]} {
+        || [string match sg13g2_Corner $name] || [string match bondpad* $name]
+        || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
         continue
     }
     if {![$inst isPlaced]} {
