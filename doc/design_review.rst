@@ -214,12 +214,14 @@ rather than the plan.
      - ``make check-floorplan`` (lane strips, read registers within 100 um of their pins,
        broadcast register at the centre), runs r12 and r13
    * - L2
-     - Rows ran into the turned banks' NWell. The decks found ``NW.b1`` 366 times in the
-       1.6 um between a row's last cell and the NWell of an east or west bank (r09, r11).
+     - Rows ran into the turned banks' NWell. The decks found ``NW.b1`` 366 times (r09)
+       beside the pin edges of the east and west banks, and 416 times in r14 with rows
+       cut 2 um short, which left 1.635 um: a bank's NWell lies 0.225 um inside its
+       outline and a cell's reaches 0.14 um past its edge.
      - serious
-     - Rows stop 2 um short of every bank on all sides (Floorplan, Macros, in the
-       specification).
-     - ``drc``; ``make check-floorplan`` (no row within 2 um of a bank)
+     - Rows stop 3 um short where they end beside a bank and 2 um where they run along
+       one (Floorplan, Macros, in the specification). Not yet run to sign-off.
+     - ``drc``; ``make check-floorplan`` (row halo)
    * - L3
      - Only the east and west VSS pads reached the core ring by a strap. The north and
        south pads and every VDD pad fed the core through the pad cells' rails, so the IR

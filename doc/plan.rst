@@ -502,11 +502,14 @@ rows across the channel. Beside the turned banks C1 and C3 the rows cross the ba
 it is 38 um wide to hold two scan flops of 16.8 um in every row (run r13 had 17 um there,
 and those registers landed 236 to 255 um from their pins).
 
-Rows stop 2 um short of every bank on all four sides. The kit requires 1.8 um of PWell
-between NWell regions of different nets (NW.b1), and the deck sees a bank's NWell as a net
-of its own. The turned banks' NWell lies 1.6 um inside their outline, so a row that ran up
-to their edge left 1.6 um and broke the rule 366 times in run r09. With the 2 um cut the
-space is at least 3.6 um, and 2 um alone would hold the rule for an NWell at the outline.
+The kit requires 1.8 um of PWell between NWell regions of different nets (NW.b1), and the
+deck sees a bank's NWell as a net of its own. A bank's NWell lies 0.225 um inside its
+outline and a cell's NWell reaches 0.14 um past the cell's edge (both read from run r14's
+markers), so a row that ends beside a bank must stop 1.8 + 0.225 + 0.14 = 2.165 um short
+of it. Rows stop 3 um short where they end beside a bank, on the 0.48 um site grid, and
+2 um short where they run along one. Run r14 used 2 um on both sides, which left 1.635 um
+beside the turned banks' pin edges and broke the rule 416 times (run r09 found 366 with
+no cut).
 
 Logic
 -----
