@@ -179,9 +179,10 @@ A second reading of the fixed plan found five more cases.
      - serious
      - The shift mode leaves ``scan_en`` free, so capture paths between all domains,
        which run on ``mclk`` in test mode, are timed, and the flow repairs their hold.
-     - flow run r06 (shift setup +1.71 ns at placement); after the tree, ``slack`` in run
-       r11 met shift-mode hold at every corner: +0.139 ns slow, +0.071 ns typical,
-       +0.030 ns fast, all at a lane's sample bank ``A_DIN``
+     - flow run r06 (shift setup +1.71 ns at placement); after the tree, ``slack`` met
+       shift-mode hold at every corner in run r11 (+0.139, +0.071 and +0.030 ns at slow,
+       typical and fast) and in run r14 (+0.203, +0.125 and +0.066 ns), all at a lane's
+       sample bank ``A_DIN``
    * - C5
      - Loss of the house word clock was never detected, because the stale check ran
        only at house events.
@@ -219,8 +220,9 @@ rather than the plan.
        cut 2 um short, which left 1.635 um: a bank's NWell lies 0.225 um inside its
        outline and a cell's reaches 0.14 um past its edge.
      - serious
-     - Rows stop 3 um short where they end beside a bank and 2 um where they run along
-       one (Floorplan, Macros, in the specification). Not yet run to sign-off.
+     - Open. Rows stop 2 um short of every bank; a row that ends beside a bank needs
+       2.165 um (Floorplan, Macros, in the specification). A 3 um cut made global
+       placement stop on ``RSZ-2008`` and was taken back.
      - ``drc``; ``make check-floorplan`` (row halo)
    * - L3
      - Only the east and west VSS pads reached the core ring by a strap. The north and

@@ -502,14 +502,15 @@ rows across the channel. Beside the turned banks C1 and C3 the rows cross the ba
 it is 38 um wide to hold two scan flops of 16.8 um in every row (run r13 had 17 um there,
 and those registers landed 236 to 255 um from their pins).
 
-The kit requires 1.8 um of PWell between NWell regions of different nets (NW.b1), and the
-deck sees a bank's NWell as a net of its own. A bank's NWell lies 0.225 um inside its
-outline and a cell's NWell reaches 0.14 um past the cell's edge (both read from run r14's
-markers), so a row that ends beside a bank must stop 1.8 + 0.225 + 0.14 = 2.165 um short
-of it. Rows stop 3 um short where they end beside a bank, on the 0.48 um site grid, and
-2 um short where they run along one. Run r14 used 2 um on both sides, which left 1.635 um
-beside the turned banks' pin edges and broke the rule 416 times (run r09 found 366 with
-no cut).
+Rows stop 2 um short of every bank on all four sides. That does not yet hold the kit's
+1.8 um of PWell between NWell regions of different nets (NW.b1), which the deck applies
+between a bank's NWell and a row's. A bank's NWell lies 0.225 um inside its outline and a
+cell's reaches 0.14 um past the cell's edge (both read from run r14's markers), so a row
+that ends beside a bank must stop 1.8 + 0.225 + 0.14 = 2.165 um short of it. Run r14 left
+1.635 um beside the turned banks' pin edges and broke the rule 416 times. A cut of 3 um
+where rows end beside a bank was tried after r14, and with it global placement stopped in
+its timing-driven repair (``RSZ-2008``, wire step options empty, on
+``u_coef.bank_pipe[4]``), so the flow keeps 2 um until that fault is avoided.
 
 Logic
 -----

@@ -61,9 +61,9 @@ dict for {bank place} $places {
 # The channel between the two banks of a side and the corner channel after
 # them carry the wiring from the pads, so no cell is placed there. A corner
 # bank's first 191 um of pin edge faces a corner channel, which keeps a band of
-# rows along that edge for the bank's output registers, less the rows' halo.
-# Along a turned bank the rows cross the band, whose 38 um then hold two scan
-# flops (16.8 um) a row; along an upright bank 17 um give four rows.
+# rows along that edge for the bank's output registers, 2 um of it the rows'
+# halo. Along a turned bank the rows cross the band, whose 38 um then hold two
+# scan flops (16.8 um) a row; along an upright bank 17 um give four rows.
 set band_upright 17.0
 set band_turned 38.0
 set gaps [list \

@@ -40,10 +40,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] && [regexp {^u_core\.gen_lane\\?\[(\d)\\?\]\.u_lane\.u_sample_bank\.} $name -> lane]} {
         dict set sample_banks $lane $inst
     }
-    # Tie cells stay free to sit at their loads: named after an SRAM in the
-    # interpolator, a bank's tie cells were held at the centre and drove its
-    # BIST pins over 1.4 mm of wire (run r14).
-    if {![$master isCore] || [string match sg13g2_tie* [$master getName]]} {
+    if {![$master isCore]} {
         continue
     }
     if {[regexp {^u_core\.gen_lane\\?\[(\d)\\?\]\.u_lane\.} $name -> lane]} {

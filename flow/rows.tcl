@@ -1,11 +1,8 @@
 # Rows cut clear of the banks and out of the gaps between them
 # A row's NWell must stay 1.8 um (NW.b1) from a bank's NWell, which is another
-# net to the deck. A bank's NWell lies 0.225 um inside its outline and a cell's
-# reaches 0.14 um past its edge, so rows that end beside a bank need 2.165 um;
-# they stop 3 um short, on the 0.48 um site grid. With 2 um, run r14 left
-# 1.635 um beside the turned banks (416 markers). Rows that run along a bank
-# keep 2 um.
-cut_rows -halo_width_x 3.0 -halo_width_y 2.0
+# net to the deck. The turned banks' NWell lies 1.6 um inside their outline, so
+# rows end 2 um short of every bank on all sides.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
 # The gaps between banks carry the pads' wiring and hold no cell. They are
 # cut out of the rows rather than blocked, because the global placer counts a

@@ -110,8 +110,18 @@ Three causes remain open, each found in the final database:
 * The coefficient banks' BIST pins are tied by cells named after the bank, which
   ``flow/regions.tcl`` took into the interpolator's fence, so a ``sg13g2_tielo`` at the
   centre drove bank 1's ``A_BIST_BM`` over about 1.4 mm (0.571 ns against 0.476 at the
-  typical corner). Tie cells are now left out of the fences; that change came after r14
-  and has not been run to sign-off.
+  typical corner).
 * Lane 2's ``A_DIN[39]`` is driven by a ``sg13g2_buf_1`` from global placement's repair
   266 um from the pin (0.700 ns against 0.595 at slow), and ``u_coef.bank_out_q[73]``,
   at bank 1's pins, drives the long net to the centre with 308.5 fF against 300.
+
+After r14
+---------
+
+Two fixes were committed after r14 and taken back: rows cut 3 um short where they end
+beside a bank (``NW.b1`` needs 2.165 um there) and tie cells left out of the fences. With
+both, CI's global placement stopped in its timing-driven repair::
+
+    [CRITICAL RSZ-2008] buffering pin u_core.u_coef.bank_pipe\[4\]$_DFF_P_/Q: wire step options empty
+
+The flow is again the one of r14. Getting round ``RSZ-2008`` comes before either fix.
