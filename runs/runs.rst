@@ -6,7 +6,10 @@ uncertainty. Until the tree is built, clocks are ideal and hold is not meaningfu
 on a working tree name its time instead of a commit. From r08 on, slack is the worst of
 ``signoff run`` over modes and corners on its own extraction, DRC counts the deck's
 markers and area is the standard-cell area in um2. r10 is c5751b1 with repair at global
-route switched on; r11's DRC check timed out (t.o.), see ``r11_signoff.txt``.
+route switched on; r11's DRC check timed out (t.o.), see ``r11_signoff.txt``. r12's
+figures are from ``signoff run --only slack,electrical,clocks,parasitics``; r13 was
+stopped after placement; r14 is a clean checkout, placed at c1fd730 with the same
+inputs (``r12_floorplan.rst``).
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -22,6 +25,9 @@ r08    751886e / 3653d1e           routed       -1.392      --          -0.137  
 r09    751886e / c5751b1           GDS          -1.561      -15.08      -0.027    0         1,220  1,150,300
 r10    751886e / c5751b1 +         GDS          -1.212      -14.68      -0.029    0         --     1,150,800
 r11    751886e / ba32f82           GDS          +0.144      0           +0.030    0         t.o.   1,156,400
+r12    751886e / working tree 15:40 routed       -1.090      --          -0.027    0         --     --
+r13    751886e / aec2662           placement    --          --          --        --        --     --
+r14    751886e / b402e74           GDS          -0.055      -0.055      +0.066    0         416    1,195,152
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 

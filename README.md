@@ -29,8 +29,8 @@ The runs are described in `runs/runs.rst`.
 | MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | -0.055 ns at one endpoint of 17,216 (loop filter), slow; +3.277 typical, +4.082 fast (`slack` fails) | r14 / b402e74 |
 | Scan shift, `shift` | 40 ns | +1.436 ns worst, slow | r14 / b402e74 |
 | Hold, both modes, three corners | 50 ps uncertainty | +0.066 ns worst, fast (`slack` hold items pass) | r14 / b402e74 |
-| MCLK skew, flops and SRAM clock pins | 0.6 ns (aim 0.5) | 0.414 ns (`make clock-report`, flow's extraction) | r14 / b402e74 |
-| MCLK insertion from the pad | 3.5 ns | 2.939 ns (`make clock-report`) | r14 / b402e74 |
+| MCLK skew, flops and SRAM clock pins | 0.6 ns (aim 0.5) | 0.414 ns (`make clock-report`, flow's extraction); 0.440 ns on sign-off's slow parasitics (`runs/release_clock.txt`) | r14 / b402e74 |
+| MCLK insertion from the pad | 3.5 ns | 2.939 ns (`make clock-report`); 3.025 ns on sign-off's slow parasitics | r14 / b402e74 |
 | Hold buffers | under 8% of cell area | 0.63% (459 cells) | r14 / b402e74 |
 | Static IR drop, VDD | 3% | 4.12 mV, 0.34%, from all 16 core pads (`ir` passes) | r14 / b402e74 |
 | Static IR drop, VSS | 3% | 4.72 mV, 0.39% (`ir` passes) | r14 / b402e74 |
@@ -48,10 +48,14 @@ The runs are described in `runs/runs.rst`.
 | Power, 192 kHz workload, typical | none set | 73.8 mW, 38.2 mW of it in the clock network | r14 / b402e74 |
 | Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF FAIL` (`runs/r14_signoff.txt`) | r14 / b402e74 |
 
+The `lock` check printed N/A in run r14, because its clean checkout lay outside the
+workspace that holds the specification's lock; `signoff lock` passes in the workspace.
+
 Of the specification's three exit criteria on this build: every target met with extracted parasitics and the chip
 passing sign-off with seal ring and fill does not hold (setup misses by 0.055 ns, and
-`drc` and `electrical` fail); the clock report holds (skew 0.414 ns, insertion 2.939 ns,
-`runs/release_clock.txt` on the sign-off parasitics); the sustained workload within
+`drc` and `electrical` fail); the clock report holds (skew 0.440 ns and insertion
+3.025 ns at slow on the sign-off parasitics, `runs/release_clock.txt`, with every SRAM
+clock pin 0.10 to 0.16 ns ahead of the flop mean); the sustained workload within
 50,000 cycles and the bandwidth switch bit for bit with the model hold (bench, run r14).
 
 ## What is closed and what is open
