@@ -113,7 +113,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs, 19 minutes on 15 cores (.ci/run at 1ebd490)
+make test       # the checks that CI runs, 19.5 minutes on 15 cores (.ci/run at 9dcd9b5)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
