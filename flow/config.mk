@@ -65,6 +65,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Sign-off reads 12% more capacitance at the slow corner than the flow's final
+# extraction, and the antenna diodes come after the repair at global route, so
+# slew and load are repaired with 20% in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_off.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/read_registers.tcl
@@ -97,6 +102,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# After detailed routing, flow/eco.tcl extracts the wires with the kit's rules
+# and corner spread, as sign-off does, and mends the last slew, load and
+# setup misses on the routed layout.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -237,21 +237,24 @@ foreach {bank edge orientation order} $plan {
 }
 
 # Rows clear of the banks
-# No row comes within 2 um of a bank (Floorplan, Macros, in the specification).
-set row_halo 2.0
+# No row ends within 3 um of a bank or runs within 2 um of one, so that NW.b1's
+# 1.8 um holds (Floorplan, Macros, in the specification).
+set row_halo_x 3.0
+set row_halo_y 2.0
 set close_rows 0
 foreach row [$block getRows] {
     set rbox [$row getBBox]
     foreach inst $macros {
         set box [$inst getBBox]
-        set h [expr {round($row_halo * $dbu)}]
-        if {[$rbox xMin] < [$box xMax] + $h && [$rbox xMax] > [$box xMin] - $h
-            && [$rbox yMin] < [$box yMax] + $h && [$rbox yMax] > [$box yMin] - $h} {
+        set hx [expr {round($row_halo_x * $dbu)}]
+        set hy [expr {round($row_halo_y * $dbu)}]
+        if {[$rbox xMin] < [$box xMax] + $hx && [$rbox xMax] > [$box xMin] - $hx
+            && [$rbox yMin] < [$box yMax] + $hy && [$rbox yMax] > [$box yMin] - $hy} {
             incr close_rows
         }
     }
 }
-check {$close_rows == 0} "no row within $row_halo um of a bank ($close_rows)"
+check {$close_rows == 0} "no row within $row_halo_x um of a bank's side or $row_halo_y um of its edge ($close_rows)"
 
 # Gaps between the banks: no row and no cell in any of the eight channels
 # Each channel lies between two banks of a side, or between a side's last bank

@@ -1,0 +1,117 @@
+# Last repair on the routed wires, against the kit's extraction
+# The estimates at global route read the loop filter's select path 0.5 ns worse
+# than extraction, and the final report, with the platform's other rule set,
+# 0.4 ns better than sign-off (run r14). Here the routed layout is extracted
+# as sign-off extracts it, and only what then misses is mended and rerouted.
+
+# ORFS sources this file inside a procedure, so the extraction settings are global.
+set ::eco_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set ::eco_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set ::eco_scales {slow 1.12 fast 0.88}
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0.03
+set eco_hold_margin 0.03
+
+proc eco_extract {tag} {
+    # Via resistance as sign-off sets it, for this extraction only
+    set tech [ord::get_db_tech]
+    set kept {}
+    dict for {name ohms} $::eco_cuts {
+        set layer [$tech findLayer $name]
+        lappend kept $layer [$layer getResistance]
+        $layer setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::eco_rules
+    set raw $::env(RESULTS_DIR)/eco_${tag}.spef
+    write_spef $raw
+    foreach {layer ohms} $kept {
+        $layer setResistance $ohms
+    }
+
+    # Capacitance spread of each corner
+    set handle [open $raw]
+    set text [read $handle]
+    close $handle
+    dict for {corner scale} $::eco_scales {
+        set spef $::env(RESULTS_DIR)/eco_${tag}_${corner}.spef
+        set handle [open $spef w]
+        puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $handle
+        read_spef -corner $corner $spef
+    }
+    file delete $raw
+}
+
+proc eco_report {label} {
+    foreach corner {slow fast} {
+        puts [format "ECO %s, %s corner: setup %.3f ns, hold %.3f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+proc eco_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+# Extracted view before repair
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+define_process_corner -ext_model_index 0 X
+eco_extract before
+eco_report "before repair"
+
+# Repair
+# The resizer estimates the nets it changes from the corner parasitics of
+# flow/set_rc.tcl, which sign-off's extraction matched within a few percent.
+set before [eco_snapshot]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets of new, resized or moved cells lose their wires and are routed again
+set block [ord::get_db_block]
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 921 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again."
+
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route {*}$::all_args
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$::all_args
+}
+
+# Extracted view after repair
+eco_extract after
+eco_report "after repair"
