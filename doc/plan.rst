@@ -502,15 +502,18 @@ rows across the channel. Beside the turned banks C1 and C3 the rows cross the ba
 it is 38 um wide to hold two scan flops of 16.8 um in every row (run r13 had 17 um there,
 and those registers landed 236 to 255 um from their pins).
 
-Rows stop 2 um short of every bank on all four sides. That does not yet hold the kit's
-1.8 um of PWell between NWell regions of different nets (NW.b1), which the deck applies
-between a bank's NWell and a row's. A bank's NWell lies 0.225 um inside its outline and a
-cell's reaches 0.14 um past the cell's edge (both read from run r14's markers), so a row
-that ends beside a bank must stop 1.8 + 0.225 + 0.14 = 2.165 um short of it. Run r14 left
-1.635 um beside the turned banks' pin edges and broke the rule 416 times. A cut of 3 um
-where rows end beside a bank was tried after r14, and with it global placement stopped in
-its timing-driven repair (``RSZ-2008``, wire step options empty, on
-``u_coef.bank_pipe[4]``), so the flow keeps 2 um until that fault is avoided.
+The floorplan cuts the rows 2 um short of every bank on all four sides. That alone does
+not hold the kit's 1.8 um of PWell between NWell regions of different nets (NW.b1), which
+the deck applies between a bank's NWell and a row's. A bank's NWell lies 0.225 um inside
+its outline and a cell's reaches 0.14 um past the cell's edge (both read from run r14's
+markers), so a row that ends beside a bank must stop 1.8 + 0.225 + 0.14 = 2.165 um short
+of it. Run r14 left 1.635 um beside the turned banks' pin edges and broke the rule 416
+times. Such rows are now trimmed to end 3 um from the bank, on the 0.48 um site grid,
+right after global placement, and the detailed placer moves the few cells that stood in
+the trimmed sites. Rows that run along a bank keep 2 um, where run r14's decks found no
+marker. The trim waits until after global placement because a 3 um cut
+in the floorplan changed the placement enough to stop its timing-driven repair
+(``RSZ-2008``, wire step options empty, on ``u_coef.bank_pipe[4]``).
 
 Logic
 -----

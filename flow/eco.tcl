@@ -71,6 +71,11 @@ eco_report "before repair"
 # The resizer estimates the nets it changes from the corner parasitics of
 # flow/set_rc.tcl, which sign-off's extraction matched within a few percent.
 set before [eco_snapshot]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
@@ -78,31 +83,32 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
 check_placement -verbose
 
-# Nets of new, resized or moved cells lose their wires and are routed again
+# Every signal wire goes, and the router starts again from new guides
+# With only the changed nets unrouted, the detailed router reported 660,000
+# violations in its first pass, and it cannot read back some of its own wires
+# into bank and pad pins (DRT-1010, a non-orthogonal step at the pin). Global
+# routing runs again with the layers and capacities of the route stage
+# (flow/global_route_layers.tcl), which this step does not inherit.
 set block [ord::get_db_block]
-set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    incr changed
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        incr changed
     }
 }
-dict for {name net} $touched {
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr unrouted
     }
 }
-utl::info FLW 921 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again."
+utl::info FLW 921 "ECO: $changed cells new, resized or moved; $unrouted nets to route again."
 
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
