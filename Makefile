@@ -232,7 +232,7 @@ early-placed:
 
 # Clock tree, routing and GDS
 CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl flow/set_rc.tcl
-ROUTE_INPUTS = flow/global_route_layers.tcl flow/global_route_post.tcl flow/eco.tcl
+ROUTE_INPUTS = flow/global_route_layers.tcl flow/global_route_post.tcl
 FINAL_INPUTS = flow/final_names.tcl
 GDS_INPUTS = scripts/gds_finish.py
 

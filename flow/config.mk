@@ -102,10 +102,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# After detailed routing, flow/eco.tcl extracts the wires with the kit's rules
-# and corner spread, as sign-off does, and mends the last slew, load and
-# setup misses on the routed layout.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
