@@ -233,13 +233,15 @@ early-placed:
 # Clock tree, routing and GDS
 CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl flow/set_rc.tcl
 ROUTE_INPUTS = flow/global_route_layers.tcl flow/global_route_post.tcl
+FILL_INPUTS =
 FINAL_INPUTS = flow/final_names.tcl
 GDS_INPUTS = scripts/gds_finish.py
 
-.PHONY: cts route final gds signoff signoff-run project-checks
+.PHONY: cts route fill final gds signoff signoff-run project-checks
 
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+fill: $(STAMPS)/fill.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/gds.done
 
@@ -252,13 +254,18 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	$(ORFS) $(CORNER_RC) SKIP_REPORT_METRICS=1 do-cts
 	touch $@
 
-# Global route, antenna repair, detailed route and filler cells
+# Global route, antenna repair and detailed route
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
-	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) $(CORNER_RC) SKIP_REPORT_METRICS=1 do-route
+	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) $(CORNER_RC) SKIP_REPORT_METRICS=1 do-5_1_grt do-5_2_route
+	touch $@
+
+# Filler cells
+$(STAMPS)/fill.done: $(STAMPS)/fill.key $(STAMPS)/route.done
+	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) $(CORNER_RC) SKIP_REPORT_METRICS=1 do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final report and the flow's GDS
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/fill.done
 	$(ORFS) $(CORNER_RC) PRE_FINAL_REPORT_TCL=$(abspath flow/final_names.tcl) do-finish do-gds
 	touch $@
 

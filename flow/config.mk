@@ -66,8 +66,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 # Sign-off reads 12% more capacitance at the slow corner than the flow's final
-# extraction, and the antenna diodes come after the repair at global route, so
-# slew and load are repaired with 20% in hand.
+# extraction, so the repair after placement keeps 20% of slew and load in hand.
+# Global route sets its own margins (flow/global_route_layers.tcl).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl

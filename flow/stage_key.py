@@ -15,6 +15,9 @@ SECTIONS = {
     "Routing": "floorplan",
     "Placement": "place",
     "Clock tree": "cts",
+    "Repair after the tree": "cts",
+    "Global and detailed routing": "route",
+    "Fill": "fill",
 }
 
 
