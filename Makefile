@@ -233,7 +233,7 @@ early-placed:
 # Clock tree, routing and GDS
 CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl flow/set_rc.tcl
 ROUTE_INPUTS = flow/global_route_layers.tcl flow/global_route_post.tcl
-FILL_INPUTS =
+FILL_INPUTS = flow/eco.tcl
 FINAL_INPUTS = flow/final_names.tcl
 GDS_INPUTS = scripts/gds_finish.py
 
@@ -259,7 +259,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) $(CORNER_RC) SKIP_REPORT_METRICS=1 do-5_1_grt do-5_2_route
 	touch $@
 
-# Filler cells
+# Repair on the kit's extraction, routing again, filler cells
 $(STAMPS)/fill.done: $(STAMPS)/fill.key $(STAMPS)/route.done
 	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) $(CORNER_RC) SKIP_REPORT_METRICS=1 do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

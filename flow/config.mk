@@ -104,6 +104,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Fill
+# Before the filler cells, flow/eco.tcl extracts the routed layout with the
+# kit's rules and sign-off's corner spread, repairs slew, load, setup and hold
+# on that view, and routes the chip again.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Routing
