@@ -116,9 +116,11 @@ global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-if {[check_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
     repair_antennas
     detailed_route {*}$route_args
+    incr rounds
 }
 
 # Extracted view after repair
