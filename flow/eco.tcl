@@ -9,8 +9,6 @@
 set ::eco_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 set ::eco_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set ::eco_scales {slow 1.12 fast 0.88}
-set eco_slew_margin 10
-set eco_cap_margin 10
 set eco_setup_margin 0.03
 set eco_hold_margin 0.03
 
@@ -69,9 +67,70 @@ define_process_corner -ext_model_index 0 X
 eco_extract before
 eco_report "before repair"
 
-# Repair
-# The resizer estimates the nets it changes from the corner parasitics of
-# flow/set_rc.tcl, which sign-off's extraction matched within a few percent.
+# Drivers over a slew or load limit, from the extracted view
+# Pins are read from the check report. A violating load is mended at its net's
+# driver. Pad pins are the board's side (their limits are waived at sign-off)
+# and SRAM outputs cannot be sized.
+proc eco_weak_drivers {} {
+    set report $::env(RESULTS_DIR)/eco_checks.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    file delete $report
+    set drivers [dict create]
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [[sta::sta_to_db_pin $driver] getInst]
+            set master [$inst getMaster]
+            if {[$master isCore] && ![string match sg13g2_IOPad* [$master getName]]} {
+                dict set drivers [$inst getName] $inst
+            }
+        }
+    }
+    return $drivers
+}
+
+# Next drive strength of a cell, two steps up where the library has them
+proc eco_stronger {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive]} {
+        return NULL
+    }
+    set db [ord::get_db]
+    set found NULL
+    set steps 0
+    foreach candidate {1 2 4 8 16} {
+        if {$candidate <= $drive} {
+            continue
+        }
+        set stronger [$db findMaster $stem$candidate]
+        if {$stronger ne "NULL"} {
+            set found $stronger
+            incr steps
+            if {$steps == 2} {
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Repair by sizing only
+# Buffers that the resizer adds get no wire in this view (EST-0027), so a
+# repair that buffered here left a buf_1 on 214 fF after rerouting and cost
+# 1.09 ns on r14's database. Slew and load are mended by a stronger driver,
+# setup by sizing and pin swaps; hold buffers are short and stay allowed.
 set before [eco_snapshot]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
@@ -79,9 +138,20 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set resized 0
+dict for {name inst} [eco_weak_drivers] {
+    set stronger [eco_stronger [$inst getMaster]]
+    if {$stronger ne "NULL"} {
+        utl::info FLW 922 "ECO: $name [[$inst getMaster] getName] to [$stronger getName]."
+        $inst swapMaster $stronger
+        incr resized
+    }
+}
+utl::info FLW 923 "ECO: $resized drivers made stronger for slew and load."
+repair_timing -setup -sequence "sizeup,swap" -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
 detailed_placement
 check_placement -verbose
 
