@@ -9,6 +9,7 @@
 set ::eco_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 set ::eco_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set ::eco_scales {slow 1.12 fast 0.88}
+set eco_drive_margin 1.25
 set eco_setup_margin 0.03
 set eco_hold_margin 0.03
 
@@ -22,25 +23,26 @@ proc eco_extract {tag} {
         $layer setResistance $ohms
     }
     extract_parasitics -ext_model_file $::eco_rules
-    set raw $::env(RESULTS_DIR)/eco_${tag}.spef
-    write_spef $raw
+    write_spef $::env(RESULTS_DIR)/eco_${tag}.spef
     foreach {layer ohms} $kept {
         $layer setResistance $ohms
     }
+    eco_read $tag 1.0
+}
 
-    # Capacitance spread of each corner
-    set handle [open $raw]
+# Capacitance spread of each corner, times a factor
+proc eco_read {tag factor} {
+    set handle [open $::env(RESULTS_DIR)/eco_${tag}.spef]
     set text [read $handle]
     close $handle
     dict for {corner scale} $::eco_scales {
         set spef $::env(RESULTS_DIR)/eco_${tag}_${corner}.spef
         set handle [open $spef w]
-        puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT [expr {$scale * $factor}] PF"] $text]
         close $handle
         read_spef -corner $corner $spef
         file delete $spef
     }
-    file delete $raw
 }
 
 proc eco_report {label} {
@@ -138,8 +140,14 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
+# Rerouting moves some pins that met their limit over it (r14's database:
+# 0.39 ns against 0.38; r17: lane 2's A_DIN[34] from 0.565 to 0.704 ns, on 25%
+# more wire), so drivers are picked on 25% more capacitance.
+eco_read before $eco_drive_margin
+set weak [eco_weak_drivers]
+eco_read before 1.0
 set resized 0
-dict for {name inst} [eco_weak_drivers] {
+dict for {name inst} $weak {
     set stronger [eco_stronger [$inst getMaster]]
     if {$stronger ne "NULL"} {
         utl::info FLW 922 "ECO: $name [[$inst getMaster] getName] to [$stronger getName]."
@@ -196,3 +204,4 @@ while {[check_antennas] && $rounds < 5} {
 # Extracted view after repair
 eco_extract after
 eco_report "after repair"
+file delete $::env(RESULTS_DIR)/eco_before.spef $::env(RESULTS_DIR)/eco_after.spef
