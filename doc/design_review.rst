@@ -220,10 +220,12 @@ rather than the plan.
        cut 2 um short, which left 1.635 um: a bank's NWell lies 0.225 um inside its
        outline and a cell's reaches 0.14 um past its edge.
      - serious
-     - Open. Rows stop 2 um short of every bank; a row that ends beside a bank needs
-       2.165 um (Floorplan, Macros, in the specification). A 3 um cut made global
-       placement stop on ``RSZ-2008`` and was taken back.
-     - ``drc``; ``make check-floorplan`` (row halo)
+     - A row that ends beside a bank needs 2.165 um (Floorplan, Macros, in the
+       specification). Such rows are trimmed to end 3 um short right after global
+       placement (``flow/regions_off.tcl``); a 3 um cut in the floorplan had made global
+       placement stop on ``RSZ-2008``.
+     - ``drc``; ``make check-floorplan`` (no row end within 3 um of a bank, no row within
+       2 um of one)
    * - L3
      - Only the east and west VSS pads reached the core ring by a strap. The north and
        south pads and every VDD pad fed the core through the pad cells' rails, so the IR
@@ -264,3 +266,13 @@ rather than the plan.
      - From the tree on, the flow times with sign-off's corner parasitics and via
        resistances (``flow/set_rc.tcl``). Only timing is repaired after the diodes.
      - ``electrical``, ``slack``
+   * - L8
+     - The flow's final report read the loop filter's worst path at +0.372 ns where
+       sign-off read -0.055 ns (r14). The flow extracts with the platform's rule set, and
+       sign-off with the kit's, 20 ohm a cut on Via1 to Via4 and its corner spread, so
+       the last misses (one setup endpoint, pins over slew and load) were not seen.
+     - serious
+     - ``flow/eco.tcl`` extracts the routed chip as sign-off does, repairs by sizing
+       only (drivers picked on 25% more capacitance, setup by sizing and pin swaps,
+       hold), and routes the chip again (``runs/r15_eco.rst``).
+     - ``slack``, ``electrical``; the ECO's own report in the fill step's log

@@ -9,7 +9,10 @@ markers and area is the standard-cell area in um2. r10 is c5751b1 with repair at
 route switched on; r11's DRC check timed out (t.o.), see ``r11_signoff.txt``. r12's
 figures are from ``signoff run --only slack,electrical,clocks,parasitics``; r13 was
 stopped after placement; r14 is a clean checkout, placed at c1fd730 with the same
-inputs (``r12_floorplan.rst``).
+inputs (``r12_floorplan.rst``). r15 was stopped in the repair after placement; r16 is the
+ECO (``flow/eco.tcl``) on r14's routed database and r17 the ECO in a whole build, both
+with the ECO's own extraction, which read exactly sign-off's figures on r14; r17 was
+stopped before sign-off (``r15_eco.rst``).
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -28,6 +31,10 @@ r11    751886e / ba32f82           GDS          +0.144      0           +0.030  
 r12    751886e / working tree 15:40 routed       -1.090      --          -0.027    0         --     --
 r13    751886e / aec2662           placement    --          --          --        --        --     --
 r14    751886e / b402e74           GDS          -0.055      -0.055      +0.066    0         416    1,195,152
+r15    751886e / working tree 21:10 placement    -0.820      -167        --        --        --     --
+r16    751886e / r14 database      ECO routed   +0.027      0           +0.069    0         --     --
+r17    751886e / 5348ef2           ECO routed   +0.125      0           +0.017    0         --     --
+R18ROW
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -45,6 +52,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``m01_mutants.rst`` (m01 and m02), ``m03_mutants.rst``.
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r18), ``r18_signoff.txt``, ``m01_mutants.rst`` (m01 and m02), ``m03_mutants.rst``.
 The pictures ``placed.png`` (r14), ``cts.png`` (r07, after the tree) and ``routed.png``
 (r14) are drawn by ``scripts/layout_picture.py``.

@@ -1,0 +1,86 @@
+Placement without the timing-driven repair, and the ECO on the routed wires
+==========================================================================
+
+Runs ``r15`` and ``r16`` were trials for the three misses of r14 (``NW.b1`` beside the
+turned banks, one setup endpoint in the loop filter, a few pins over slew and load).
+The RTL is the frozen 751886e.
+
+r15, placement without the timing-driven repair
+-----------------------------------------------
+
+Every change to the rows or fences before global placement had stopped its
+timing-driven repair on ``RSZ-2008`` (wire step options empty), each time on another
+net. The first idea was to place without it (``GPL_TIMING_DRIVEN = 0``), with the 3 um
+row cut and the tie cells out of the fences. Global placement then ran through, but the
+repair after placement started from far worse timing::
+
+    r14  [INFO RSZ-0094] Found 248 endpoints with setup violations.   WNS -2.563
+    r15  [INFO RSZ-0094] Found 2554 endpoints with setup violations.  WNS -10.539
+
+After 1,880 iterations r15 still stood at -0.820 ns (TNS -167 ns), where r14 had ended
+at +0.157 ns, so the run was stopped. The repair inside timing-driven placement adds
+7% of area in buffers early and weights the critical nets, and the flow needs both.
+
+A fence for the loop filter was set up too. Kept as a module, the loop filter has
+22,025 cells (about 363,000 um2), which at half density needs a band 1,641 um wide
+between the interpolator and lane 2's strip, more than the 1,238 um between the lane
+strips. The fence was dropped.
+
+The floorplan now stays as r14 had it, and global placement with it. The rows that end
+beside a bank are trimmed to 3 um right after global placement, and each tie cell moves
+to the mean of its loads there (``flow/regions_off.tcl``), so global placement sees
+exactly r14's input.
+
+r16, ECO on r14's routed database
+---------------------------------
+
+The flow's final report read the loop filter's worst path at +0.372 ns where sign-off
+read -0.055 ns. The flow extracts with the platform's ``rcx_patterns.rules``; sign-off
+uses the kit's ``IHP_rcx_patterns.rules``, sets 20 ohm on each of Via1 to Via4, and
+scales capacitance by 1.12 at slow and 0.88 at fast. ``flow/eco.tcl`` extracts the
+same way. On r14's routed database it read exactly sign-off's figures::
+
+    ECO before repair, slow corner: setup -0.055 ns, hold 0.203 ns
+    ECO before repair, fast corner: setup 4.082 ns, hold 0.066 ns
+
+Three ways of repairing and rerouting were tried on that database:
+
+=====================================================  ==========================================
+trial                                                  result
+=====================================================  ==========================================
+repair_design and repair_timing; reroute changed nets  first pass of the detailed router at 660,000
+                                                       violations, and ``DRT-1010`` on wires into
+                                                       bank and pad pins that it had drawn itself
+same; every signal wire removed, reroute               0 violations, 44 antenna violations mended;
+                                                       setup -1.090 ns: a ``buf_1`` added for
+                                                       fanout drove 214 fF
+sizing only (3 drivers two steps up, setup by sizing   0 violations; setup +0.027 ns, hold
+and pin swaps); every signal wire removed, reroute     +0.223/+0.069 ns; 7 pins over slew, all
+                                                       within 0.1 ns of their limits
+=====================================================  ==========================================
+
+Buffers that the resizer adds get no wire in the extracted view (``EST-0027``), so the
+ECO sizes only. Rerouting from fresh guides moves every wire a little, so the last trial
+left some pins that had just met their slew limit just over it (0.39 ns against 0.38 at
+fast on two coefficient banks' ``A_BM`` pins). The BIST pins among them are the tie cells
+of r14's placement, which the flow now moves.
+
+The ECO runs as the first step of the fill stage (``PRE_FILLCELL_TCL``), so that it can
+be changed without routing again.
+
+r17, 5348ef2 on a clean clone
+-----------------------------
+
+The whole flow with the row trim, the tie cells at their loads and the ECO. Placement
+ended at +0.154 ns (r14: +0.157). The rows were trimmed 538 times and 3,722 tie cells
+moved to their loads. Before the ECO the kit's extraction read setup -0.037 ns (three
+endpoints in the SPI read path) and fast hold -0.003 ns at lane 2's ``A_DIN[4]``. The
+ECO made four ``buf_1`` drivers of lane 2's ``A_DIN`` pins stronger and sized two gates,
+which brought setup to +0.171 ns, and its hold repair reached +0.030 ns. After rerouting::
+
+    ECO after repair, slow corner: setup 0.125 ns, hold 0.104 ns
+    ECO after repair, fast corner: setup 4.099 ns, hold 0.017 ns
+
+One pin was over its slew limit: lane 2's ``A_DIN[34]``, whose wire the reroute made
+25% longer (63 to 79 fF), went from 0.565 to 0.704 ns against 0.595. The ECO now picks
+its drivers on 25% more capacitance, and r17 was stopped before sign-off.
