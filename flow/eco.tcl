@@ -201,7 +201,7 @@ while {[check_antennas] && $rounds < 5} {
     incr rounds
 }
 
-# Extracted view after repair
-eco_extract after
-eco_report "after repair"
-file delete $::env(RESULTS_DIR)/eco_before.spef $::env(RESULTS_DIR)/eco_after.spef
+# No extraction after the reroute: extract_parasitics rewrites the wires it
+# reads and drops the router's patches (32,815 in 20,000 nets of r17's routed
+# database), which sign-off's routing check then counts as Min_Area misses.
+file delete $::env(RESULTS_DIR)/eco_before.spef
