@@ -260,8 +260,8 @@ writes ``runs/release_clock.txt`` and ``runs/release_timing.txt`` for the build 
 sign-off run given. The clock excerpt runs the project's clock report at the slow and
 fast corners on the sign-off parasitics. The timing excerpt takes the worst setup and
 hold path of each mode and corner from the sign-off run's reports and measures every
-port group against its board budget. The copies in ``runs/`` now are from run r11 and
-say so in their first line.
+port group against its board budget. The copies in ``runs/`` name the run that wrote
+them in their first line.
 
 Sign-off status
 ===============

@@ -84,3 +84,24 @@ which brought setup to +0.171 ns, and its hold repair reached +0.030 ns. After r
 One pin was over its slew limit: lane 2's ``A_DIN[34]``, whose wire the reroute made
 25% longer (63 to 79 fF), went from 0.565 to 0.704 ns against 0.595. The ECO now picks
 its drivers on 25% more capacitance, and r17 was stopped before sign-off.
+
+r18, edca86f on a clean clone
+-----------------------------
+
+The same build with drivers picked on 25% more capacitance (16 made stronger, among them
+``A_DIN[34]``'s). Sign-off passed 27 checks, slack and electrical among them, with setup
++0.146 ns and hold +0.015 ns (fast), the figures of the ECO's own extraction. ``NW.b1``
+is gone with the 3 um trim. Two checks failed::
+
+    FAIL  routing      4 of 8 items passed
+            fail rules/Min_Area/Metal2: 16722
+            fail rules/Min_Area/Metal3: 1948
+            fail rules/Min_Area/Metal4: 571
+            fail rules/Metal_Spacing/Metal2: 18
+    FAIL  drc          3 of 4 items passed
+            fail rule/M2.b: 6 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+
+The ECO had extracted the rerouted chip once more to report its slack, just before the
+database was written. ``extract_parasitics`` rewrites the wires it reads and drops the
+detailed router's patches: on r17's routed database 20,000 nets held 32,815 patch shapes
+before it and none after. That second extraction is gone from the ECO.

@@ -12,7 +12,9 @@ stopped after placement; r14 is a clean checkout, placed at c1fd730 with the sam
 inputs (``r12_floorplan.rst``). r15 was stopped in the repair after placement; r16 is the
 ECO (``flow/eco.tcl``) on r14's routed database and r17 the ECO in a whole build, both
 with the ECO's own extraction, which read exactly sign-off's figures on r14; r17 was
-stopped before sign-off (``r15_eco.rst``).
+stopped before sign-off (``r15_eco.rst``). r18 is the first whole run with the ECO; its
+routing check found the Min_Area markers that the ECO's second extraction had caused, and
+its 6 DRC markers are ``M2.b``.
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -34,7 +36,8 @@ r14    751886e / b402e74           GDS          -0.055      -0.055      +0.066  
 r15    751886e / working tree 21:10 placement    -0.820      -167        --        --        --     --
 r16    751886e / r14 database      ECO routed   +0.027      0           +0.069    0         --     --
 r17    751886e / 5348ef2           ECO routed   +0.125      0           +0.017    0         --     --
-R18ROW
+r18    751886e / edca86f           GDS          +0.146      0           +0.015    0         6      1,194,900
+R19ROW
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
