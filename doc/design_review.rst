@@ -181,8 +181,8 @@ A second reading of the fixed plan found five more cases.
        which run on ``mclk`` in test mode, are timed, and the flow repairs their hold.
      - flow run r06 (shift setup +1.71 ns at placement); after the tree, ``slack`` met
        shift-mode hold at every corner in run r11 (+0.139, +0.071 and +0.030 ns at slow,
-       typical and fast) and in run r14 (+0.203, +0.125 and +0.066 ns), all at a lane's
-       sample bank ``A_DIN``
+       typical and fast), in run r14 (+0.203, +0.125 and +0.066 ns) and in run r19
+       (+0.089, +0.040 and +0.015 ns), all at a lane's sample bank ``A_DIN``
    * - C5
      - Loss of the house word clock was never detected, because the stale check ran
        only at house events.

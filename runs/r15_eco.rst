@@ -1,7 +1,7 @@
 Placement without the timing-driven repair, and the ECO on the routed wires
 ==========================================================================
 
-Runs ``r15`` and ``r16`` were trials for the three misses of r14 (``NW.b1`` beside the
+Runs ``r15`` to ``r19`` followed for the three misses of r14 (``NW.b1`` beside the
 turned banks, one setup endpoint in the loop filter, a few pins over slew and load).
 The RTL is the frozen 751886e.
 
@@ -105,3 +105,37 @@ The ECO had extracted the rerouted chip once more to report its slack, just befo
 database was written. ``extract_parasitics`` rewrites the wires it reads and drops the
 detailed router's patches: on r17's routed database 20,000 nets held 32,815 patch shapes
 before it and none after. That second extraction is gone from the ECO.
+
+r19, 072cb56
+------------
+
+The r18 build from the ECO on, with the second extraction gone. The ECO made the same
+choices (16 drivers, 2 gates, hold repaired), and sign-off passed every check::
+
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   19 of 19 items passed
+    SIGNOFF PASS akeley_asrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================================  ==============  ==============
+figure                             r14             r19
+=================================  ==============  ==============
+setup, func, slow                  -0.055 ns       +0.146 ns
+hold, fast                         +0.066 ns       +0.015 ns
+pins over slew / load              15 / 1          0 / 0
+DRC markers counted                416 (NW.b1)     0
+wire length                        6.580 m         5.493 m
+MCLK skew (``make clock-report``)  0.414 ns        0.633 ns
+MCLK insertion                     2.939 ns        3.030 ns
+hold buffers                       0.63%           0.74%
+=================================  ==============  ==============
+
+The project's clock report failed on the skew limit of 0.6 ns: the latest sink is a
+loop-filter flop (``gen_context[4].t_high[26]``, 3.030 ns) and the earliest lane 1's
+SRAM clock pin (2.226 ns). The ECO removes the clock nets' wires with the rest and
+routes them from fresh guides, which moved the latest arrival from 2.939 to 3.030 ns.
+The other own checks passed on r19's final database, each beside its bad input (floorplan,
+scan shift, utilization, coefficient latency, four-state reset, top layer, density of the
+chip GDS, views and the release reports). The density deck's bad input (the unfilled GDS)
+and the finishing step's bad input were still running when this record was written.

@@ -14,7 +14,9 @@ ECO (``flow/eco.tcl``) on r14's routed database and r17 the ECO in a whole build
 with the ECO's own extraction, which read exactly sign-off's figures on r14; r17 was
 stopped before sign-off (``r15_eco.rst``). r18 is the first whole run with the ECO; its
 routing check found the Min_Area markers that the ECO's second extraction had caused, and
-its 6 DRC markers are ``M2.b``.
+its 6 DRC markers are ``M2.b``. r19 is the same build with that extraction gone: ``SIGNOFF
+PASS`` (``r19_signoff.txt``), while ``make clock-report`` read 0.633 ns of MCLK skew
+against 0.6.
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -37,7 +39,7 @@ r15    751886e / working tree 21:10 placement    -0.820      -167        --     
 r16    751886e / r14 database      ECO routed   +0.027      0           +0.069    0         --     --
 r17    751886e / 5348ef2           ECO routed   +0.125      0           +0.017    0         --     --
 r18    751886e / edca86f           GDS          +0.146      0           +0.015    0         6      1,194,900
-R19ROW
+r19    751886e / 072cb56           GDS          +0.146      0           +0.015    0         0      1,194,860
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -55,6 +57,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r18), ``r18_signoff.txt``, ``m01_mutants.rst`` (m01 and m02), ``m03_mutants.rst``.
-The pictures ``placed.png`` (r14), ``cts.png`` (r07, after the tree) and ``routed.png``
-(r14) are drawn by ``scripts/layout_picture.py``.
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``m01_mutants.rst`` (m01 and m02), ``m03_mutants.rst``.
+The pictures ``placed.png`` (r19), ``cts.png`` (r07, after the tree) and ``routed.png``
+(r19) are drawn by ``scripts/layout_picture.py``.

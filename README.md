@@ -9,54 +9,57 @@ the house word clock with a time-shared third-order loop filter (50 Hz while acq
 loaded over SPI. The chip is one flat level, `akeley_asrc`, with eight 512x64 SRAMs in
 a 64-pad ring with seal ring and fill.
 
-![Routed layout, run r14: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed.png)
+![Routed layout, run r19: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed.png)
 
-**Status: not signed off.** Run r14, one `make signoff` from a clean checkout, ended `SIGNOFF FAIL`: 25 checks
-passed, lvs, ir, routing and hold among them, and `drc`, `slack` and `electrical` failed,
-each listed with its figure and cause in `signoff/pending`. Release 1.0 has not been made,
-since its run must have nothing open.
+**Status: not signed off.** Run r19, `make signoff` on a clean checkout of 072cb56,
+ended `SIGNOFF PASS` (29 checks passed, `lock` among them; `signoff/pending` is empty),
+but one of the project's own checks failed on the same build: `make clock-report` reads
+0.633 ns of MCLK skew against the limit of 0.6 (r14: 0.414). The ECO that closed setup,
+slew and load routes the whole chip again, clock nets included, and the latest flop's
+clock arrival grew from 2.939 to 3.030 ns. Release 1.0 has not been made.
 
 ## Targets
 
-Run r14 is the whole `make signoff SIGNOFF_ARGS=--record` of commit b402e74 on a clean
-checkout with an empty build folder (its synthesis, floorplan and placement were built
-at c1fd730, whose inputs to those stages are the same). Slow corner (1.08 V, 125 C) with
+Run r19 is commit 072cb56 built from a clean checkout with an empty build folder and
+judged by `signoff run signoff/akeley_asrc.toml --record` (`make signoff-run`), with the
+project's own checks run as the groups of `make project-checks`, side by side. Its synthesis, floorplan, placement and tree were built at 62eab9e and
+bc00f16 and its routing at bc00f16, whose inputs to those stages are the same as
+072cb56's; the ECO, fill and GDS were built at 072cb56. Slow corner (1.08 V, 125 C) with
 5% OCV, hold also at the fast corner, parasitics extracted by `signoff run` unless noted.
 The runs are described in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run / commit |
 |---|---|---|---|
-| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | -0.055 ns at one endpoint of 17,216 (loop filter), slow; +3.277 typical, +4.082 fast (`slack` fails) | r14 / b402e74 |
-| Scan shift, `shift` | 40 ns | +1.436 ns worst, slow | r14 / b402e74 |
-| Hold, both modes, three corners | 50 ps uncertainty | +0.066 ns worst, fast (`slack` hold items pass) | r14 / b402e74 |
-| MCLK skew, flops and SRAM clock pins | 0.6 ns (aim 0.5) | 0.414 ns (`make clock-report`, flow's extraction); 0.440 ns on sign-off's slow parasitics (`runs/release_clock.txt`) | r14 / b402e74 |
-| MCLK insertion from the pad | 3.5 ns | 2.939 ns (`make clock-report`); 3.025 ns on sign-off's slow parasitics | r14 / b402e74 |
-| Hold buffers | under 8% of cell area | 0.63% (459 cells) | r14 / b402e74 |
-| Static IR drop, VDD | 3% | 4.12 mV, 0.34%, from all 16 core pads (`ir` passes) | r14 / b402e74 |
-| Static IR drop, VSS | 3% | 4.72 mV, 0.39% (`ir` passes) | r14 / b402e74 |
-| Slew, load and fanout | the kit's and the SDC's limits | 5 pins over slew at slow, 4 at typical, 6 at fast, 1 over load (`electrical` fails) | r14 / b402e74 |
-| DRC with seal ring and fill, main decks | no marker | `NW.b1` 416 (`drc` fails); front end 0; `Pad.fR` 854, noted and not counted | r14 / b402e74 |
-| LVS | clean | `lvs` passes, 21 of 21 items | r14 / b402e74 |
-| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,026.08 um | r14 / b402e74 |
-| Lanes in their strips, read registers at the pins | `make check-floorplan` | every lane in its strip, read registers 27.8 to 44.3 um from their pins | r14 / b402e74 |
-| Accumulate loop | one cycle | one cycle in every lane (`make coef-latency`) | r14 / b402e74 |
-| Coefficient address to accumulator | at most 11 stages | 9 stages (`make coef-latency`) | r14 / b402e74 |
-| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r14 / b402e74 |
-| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r14 / b402e74 |
-| Coverage and mutants | the command's bars | 99.4% lines, 98.4% branches; mutants 26 of 30, control 20 of 20 | r14 / b402e74 |
-| Cell count | about 31,000 | 53,044 logic cells (1.7 times) | r14 / b402e74 |
-| Power, 192 kHz workload, typical | none set | 73.8 mW, 38.2 mW of it in the clock network | r14 / b402e74 |
-| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF FAIL` (`runs/r14_signoff.txt`) | r14 / b402e74 |
+| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.146 ns at slow (SPI read path); +3.324 typical, +4.099 fast (`slack` passes) | r19 / 072cb56 |
+| Scan shift, `shift` | 40 ns | +1.384 ns worst, slow | r19 / 072cb56 |
+| Hold, both modes, three corners | 50 ps uncertainty | +0.015 ns worst (func mode, fast; `slack` hold items pass) | r19 / 072cb56 |
+| MCLK skew, flops and SRAM clock pins | 0.6 ns (aim 0.5) | 0.633 ns (`make clock-report`, flow's extraction), over the limit; 0.654 ns on sign-off's slow parasitics (`runs/release_clock.txt`) | r19 / 072cb56 |
+| MCLK insertion from the pad | 3.5 ns | 3.030 ns (`make clock-report`); 3.124 ns on sign-off's slow parasitics | r19 / 072cb56 |
+| Hold buffers | under 8% of cell area | 0.74% (538 cells) | r19 / 072cb56 |
+| Static IR drop, VDD | 3% | 3.98 mV, 0.33% (`ir` passes) | r19 / 072cb56 |
+| Static IR drop, VSS | 3% | 4.7 mV, 0.39% (`ir` passes) | r19 / 072cb56 |
+| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes, every pin within its slew, load and fanout limits at all three corners | r19 / 072cb56 |
+| DRC with seal ring and fill, main decks | no marker | `drc` passes; front end and back end 0 counted markers; `Pad.fR` noted and not counted | r19 / 072cb56 |
+| LVS | clean | `lvs` passes, 21 of 21 items | r19 / 072cb56 |
+| Routing rules, opens and shorts | none | `routing` passes, 5 items | r19 / 072cb56 |
+| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,026.08 um | r19 / 072cb56 |
+| Lanes in their strips, read registers at the pins | `make check-floorplan` | 4 lanes in their strips, read registers 27.7 to 44.8 um from their pins | r19 / 072cb56 |
+| Accumulate loop | one cycle | one cycle in every lane (`make coef-latency`) | r19 / 072cb56 |
+| Coefficient address to accumulator | at most 11 stages | 9 stages (`make coef-latency`) | r19 / 072cb56 |
+| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r19 / 072cb56 |
+| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r19 / 072cb56 |
+| Coverage and mutants | the command's bars | 99.4% lines, 98.4% branches; mutants 26 of 30, control 20 of 20 | r19 / 072cb56 |
+| Cell count | about 31,000 | 53,044 logic cells (1.7 times) | r19 / 072cb56 |
+| Power, 192 kHz workload, typical | none set | 72.8 mW, 37.4 mW of it in the clock network | r19 / 072cb56 |
+| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF PASS` (`runs/r19_signoff.txt`) | r19 / 072cb56 |
 
-The `lock` check printed N/A in run r14, because its clean checkout lay outside the
-workspace that holds the specification's lock; `signoff lock` passes in the workspace.
-
-Of the specification's three exit criteria on this build: every target met with extracted parasitics and the chip
-passing sign-off with seal ring and fill does not hold (setup misses by 0.055 ns, and
-`drc` and `electrical` fail); the clock report holds (skew 0.440 ns and insertion
-3.025 ns at slow on the sign-off parasitics, `runs/release_clock.txt`, with every SRAM
-clock pin 0.10 to 0.16 ns ahead of the flop mean); the sustained workload within
-50,000 cycles and the bandwidth switch bit for bit with the model hold (bench, run r14).
+Of the specification's three exit criteria on this build: every target met with
+extracted parasitics and the chip passing sign-off with seal ring and fill holds for
+sign-off (`SIGNOFF PASS`) but not for the MCLK skew target; the clock report does not
+hold (skew 0.654 ns and insertion 3.124 ns at slow on the sign-off parasitics,
+`runs/release_clock.txt`; lane 3's and coefficient bank 3's SRAM clock pins arrive after
+the flop mean); the sustained workload within 50,000 cycles and the bandwidth switch bit
+for bit with the model hold (bench, run r19).
 
 ## What is closed and what is open
 
@@ -64,31 +67,25 @@ Closed: the specification, the interface, the integration notes and the review t
 the reference model with its tests; the full RTL at `LANES = 4`, frozen; the top-level
 testbench with coverage and mutants; the floorplan by the data flow (lanes fenced into
 their strips, read registers at their pins, the interpolator at the centre, every core
-supply pad strapped to the ring), checked by `make check-floorplan` on the placed and
-the final database; the designed clock tree at 0.414 ns of skew; routing with no router
-violation, open or short; LVS; hold in both modes at all three corners; the IR drop from
-all sixteen core pads; the chip GDS with the kit's seal ring and fill, which passes the
-density deck; the scan shift through all four chains of the final database; the
-hand-off views; and `runs/signoff.csv`, written by the `--record` run r14.
+supply pad strapped to the ring, rows trimmed 3 um from the banks' sides), checked by
+`make check-floorplan` on the placed and the final database; the ECO on the kit's
+extraction (`flow/eco.tcl`), which closed the last setup endpoint and the pins over slew
+and load; routing with no violation, open or short; DRC with seal ring and fill; LVS;
+setup and hold in both modes at all three corners; the IR drop from all sixteen core
+pads; the scan shift through all four chains of the final database; the hand-off views;
+and `runs/signoff.csv`, written by the `--record` run r19. The sign-off command's
+verdict on r19 is `SIGNOFF PASS` (`runs/r19_signoff.txt`).
 
-Open (each sign-off miss has a row in `signoff/pending`):
+Open:
 
-* `drc`: `NW.b1` 416 times, 1.635 um between a row's first cell and a turned bank's pin
-  edge. The rows were cut 2 um short, and a bank's NWell lies 0.225 um inside its outline
-  while a cell's reaches 0.14 um past its edge, so 2.165 um is needed. A 3 um cut was
-  tried after r14, and with it global placement stopped in CI on `RSZ-2008`; it was
-  taken back, and the rows stay at 2 um until that fault is avoided.
-* `slack`: setup -0.055 ns at one loop-filter endpoint (`u_loop.position_step[1]` to
-  `u_loop.sel_t[19]`). The loop filter has no region and spreads over the northwest
-  quarter of the core (`runs/routed.png`). A fence for it stopped in global placement's
-  timing-driven repair (`RSZ-2008`), the fault that the scan enable net met too.
-* `electrical`: lane 2's SRAM `A_DIN[39]` at 0.700 ns of slew against 0.595, from a
-  `buf_1` 266 um away; coefficient banks 1 and 3's tied BIST pins at up to 0.571 ns
-  against 0.476 at typical, since their tie cells, named after the bank, are held in the
-  interpolator's fence; `u_coef.bank_out_q[73]` at 308.5 fF against 300. Leaving tie
-  cells out of the fences changed the placement enough to meet `RSZ-2008` too, so it was
-  taken back with the row cut.
-* Release 1.0 and its `signoff run --release` wait for a run with nothing open.
+* MCLK skew, `make clock-report`: 0.633 ns against 0.6 in r19 (0.414 in r14, before the
+  ECO). The latest sink is a loop-filter flop at 3.030 ns and the earliest lane 1's
+  SRAM clock pin at 2.226 ns. The ECO removes every signal wire, the clock nets' too, and
+  routes from fresh guides. The next step is to keep the clock nets' wires through the
+  ECO, or to balance the tree again after it; each needs one more build.
+* Release 1.0 and its `signoff run --release` wait for a build on which the own checks
+  pass too.
+
 * A port that runs faster than the house aliases, because the prototype's cut-off
   follows the input rate. The specification states the limitation (review case C3), and
   a decimation stage is the planned fix.
@@ -100,8 +97,14 @@ Open (each sign-off miss has a row in `signoff/pending`):
   seeds 2, 3, 4 and 7 (first symptom: the `ID` read returns 0); this was seen while
   writing the `context_ahead` vector and has not been investigated.
 * Global placement's timing-driven repair stops on some nets (`RSZ-2008`, wire step
-  options empty). The flow leaves the scan and test mode nets out of it
-  (`flow/global_place_pre.tcl`).
+  options empty) whenever its input changes. The flow leaves the scan and test mode nets
+  out of it (`flow/global_place_pre.tcl`), keeps the floorplan of run r14, and makes its
+  later changes to the rows and tie cells after global placement (`runs/r15_eco.rst`).
+  Placing without the timing-driven repair ended 0.8 ns short (run r15).
+* The ECO (`flow/eco.tcl`) removes every signal wire and routes the chip again, because
+  the detailed router could not reroute only the changed nets (660,000 violations in
+  its first pass, and `DRT-1010` on its own wires into bank and pad pins). This adds
+  about 25 minutes to a build.
 
 RTL freeze is declared at commit `751886e` (`doc/plan.rst`, RTL freeze). No RTL change
 was made since.
@@ -113,7 +116,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs, 19.5 minutes on 15 cores (.ci/run at 9dcd9b5)
+make test       # the checks that CI runs, 19 minutes on 15 cores (.ci/run at edca86f: 1,148 s)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
@@ -127,17 +130,23 @@ the coefficient-latency check and the four-state reset check, each own check als
 its bad input. Only `SIGNOFF PASS` from a whole `signoff run` is sign-off; no other
 script stands in for it.
 
-`make signoff` builds the clock tree, routes, writes the flow's GDS and adds the seal ring
-and fill (`scripts/gds_finish.py`), runs `signoff run signoff/akeley_asrc.toml` in both
+`make signoff` builds the clock tree and routes the chip. Before the filler cells,
+`flow/eco.tcl` extracts the routed chip as sign-off does (the kit's rule set, 20 ohm a
+cut on Via1 to Via4, capacitance times 1.12 at slow and 0.88 at fast), makes drivers
+stronger where a pin would be over its slew or load limit on 25% more capacitance,
+repairs setup by sizing and hold, and routes the chip again; its log gives the extracted
+slack before the repair. The target then writes the flow's GDS, adds the seal ring and
+fill (`scripts/gds_finish.py`), runs `signoff run signoff/akeley_asrc.toml` in both
 modes (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), and then the project's checks
 on the final database, each beside its bad input: `make top-layer` (no signal wire or via
 above Metal5, the measure of the specification's signal layers now that the command's
 `top_layer` bar is withdrawn), the kit's density deck, MCLK skew, insertion, SRAM lead
 and hold-buffer share (`make clock-report`), utilization, coefficient latency, the
 four-state reset check, the scan shift through every chain, the floorplan check, the
-hand-off views and the release reports. In run r14 on 15 cores, synthesis to placement took 16 minutes, the
-tree, routing and GDS 73 minutes and the sign-off run 46 minutes (DRC and LVS about 35
-of them, with the extra rules left out). The tree runs at
+hand-off views and the release reports. In run r19 on 15 cores, with other jobs
+beside it, synthesis to placement took 17 minutes, the tree 5, routing 82, the ECO 29,
+the final report and GDS about 15, and the sign-off run 43 minutes (DRC and LVS
+most of it, with the extra rules left out). The tree runs at
 8 threads and routing at 12 (`ROUTE_CORES`), since a run repeats exactly only at a fixed
 thread count.
 
