@@ -137,5 +137,4 @@ SRAM clock pin (2.226 ns). The ECO removes the clock nets' wires with the rest a
 routes them from fresh guides, which moved the latest arrival from 2.939 to 3.030 ns.
 The other own checks passed on r19's final database, each beside its bad input (floorplan,
 scan shift, utilization, coefficient latency, four-state reset, top layer, density of the
-chip GDS, views and the release reports). The density deck's bad input (the unfilled GDS)
-and the finishing step's bad input were still running when this record was written.
+chip GDS, views and the release reports).
