@@ -233,7 +233,7 @@ early-placed:
 # Clock tree, routing and GDS
 CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl flow/set_rc.tcl
 ROUTE_INPUTS = flow/global_route_layers.tcl flow/global_route_post.tcl
-FILL_INPUTS = flow/eco.tcl
+FILL_INPUTS = flow/eco.tcl flow/eco_clock.tcl
 FINAL_INPUTS = flow/final_names.tcl
 GDS_INPUTS = scripts/gds_finish.py
 

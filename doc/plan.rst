@@ -576,6 +576,16 @@ ahead of the flop mean. The routed pins came 0.03 to 0.12 ns further ahead than 
 placement estimate of that step (run r11), so the step aims at 0.08 ns to land near 0.15. Run r08 measured 0.49 ns of skew and 3.13 ns of insertion this
 way.
 
+The placement estimates of that step miss what routing adds. Run r19's routed chip,
+extracted as sign-off extracts it, read 0.663 ns of skew: the flops of two loop-filter
+gate copies came 0.26 ns after the flop mean, behind a tree leaf net that ran late, and
+the SRAM clocks of lane 1 and coefficient bank 0 led the mean by 0.29 and 0.27 ns. The
+ECO on the routed chip therefore balances the tree once more on the extracted view
+(``flow/eco_clock.tcl``): a gate copy whose flops come more than 0.15 ns after the mean
+moves to the ungated tree net within 250 um, with room under the fanout limit, that
+brings them nearest the mean; and an SRAM tap that leads by more than 0.20 ns gets the
+buffer or delay cell that brings its pin nearest the 0.15 ns lead.
+
 Hold at the SRAM inputs
 -----------------------
 

@@ -156,6 +156,9 @@ dict for {name inst} $weak {
     }
 }
 utl::info FLW 923 "ECO: $resized drivers made stronger for slew and load."
+# MCLK balance (flow/eco_clock.tcl), before the repairs that read the clock
+source [file join [file dirname [info script]] eco_clock.tcl]
+eco_clock_balance
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -verbose

@@ -85,7 +85,7 @@ proc buffers_from_pad {pin} {
             break
         }
         set master [[$driver getInst] getMaster]
-        if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [$master getName]]} {
             set input A
         } elseif {[string match sg13g2_slgcp* [$master getName]]} {
             set input CLK

@@ -1,0 +1,206 @@
+# MCLK balance on the extracted view, a step of the ECO (flow/eco.tcl)
+# Run r19's routed chip, extracted before the ECO, read 0.663 ns of MCLK skew
+# (limit 0.6, aim 0.5): the flops of two leaf clock gates in the loop filter
+# came 0.26 ns after the flop mean (3.12 ns), behind a leaf net of the tree
+# that ran 0.26 ns late, and the SRAM clocks of lane 1 and coefficient bank 0
+# led the flop mean by 0.29 and 0.27 ns, where the plan asks 0.15. The tree's
+# estimates at placement do not see either. Here each late gate is moved to a
+# tree net that brings its flops near the mean, and each SRAM tap buffer that
+# leads too far is given the cell that brings its pin closest to the plan's
+# lead. Both are read on the slow corner, where the skew is set.
+
+# Latest flop group allowed above the flop mean, and the SRAM lead of the plan
+set ::eco_clock_window 0.15
+set ::eco_clock_target 0.10
+set ::eco_sram_lead 0.15
+set ::eco_sram_spread 0.05
+# Wire delay of a new clock connection, per um of distance at the slow corner
+set ::eco_clock_wire 0.00015
+# A clock net keeps IHP's fanout limit of 8
+set ::eco_clock_fanout 8
+set ::eco_clock_reach 250.0
+set ::eco_sram_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+
+proc eco_clock_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc eco_clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Late arrival of one db pin at the slow corner
+proc eco_clock_arrival {iterm} {
+    foreach pin [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]]] {
+        if {[sta::sta_to_db_pin $pin] eq $iterm} {
+            return [get_property $pin arrival_max_rise]
+        }
+    }
+    utl::error FLW 940 "ECO clock: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+}
+
+# Flops on MCLK: their mean arrival and, for each leaf clock gate, its flops' latest
+proc eco_clock_flops {} {
+    set sum 0.0
+    set count 0
+    set gates [dict create]
+    set gate_of [dict create]
+    foreach pin [all_registers -clock mclk -rise_clock mclk -clock_pins] {
+        if {![regexp {^sg13g2_s?df} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        incr count
+        # walk up through the gated branch's buffers to its clock gate
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set key [$net getName]
+        if {![dict exists $gate_of $key]} {
+            set gate ""
+            for {set step 0} {$step < 8} {incr step} {
+                set driver [eco_clock_driver $net]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {$master eq "sg13g2_slgcp_1"} {
+                    set gate [$inst getName]
+                    break
+                }
+                if {![string match sg13g2_buf_* $master]} {
+                    break
+                }
+                set net [[$inst findITerm A] getNet]
+                if {[string match *mclk_root* [$net getName]]} {
+                    break
+                }
+            }
+            dict set gate_of $key $gate
+        }
+        set gate [dict get $gate_of $key]
+        if {$gate ne "" && (![dict exists $gates $gate] || [dict get $gates $gate] < $arrival)} {
+            dict set gates $gate $arrival
+        }
+    }
+    return [list [expr {$sum / $count}] $gates]
+}
+
+# Nets of the ungated tree that can take one more load
+proc eco_clock_candidates {} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_*mclk_root* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [eco_clock_loads $net] >= $::eco_clock_fanout} {
+            continue
+        }
+        set xy [$output getAvgXY]
+        lappend candidates [list $net [lindex $xy 1] [lindex $xy 2] [eco_clock_arrival $output]]
+    }
+    return $candidates
+}
+
+proc eco_clock_gates {mean gates} {
+    set block [ord::get_db_block]
+    set candidates [eco_clock_candidates]
+    set moved 0
+    dict for {name latest} $gates {
+        if {$latest <= $mean + $::eco_clock_window} {
+            continue
+        }
+        set gate [$block findInst $name]
+        set clock [$gate findITerm CLK]
+        set arrival [eco_clock_arrival $clock]
+        set xy [$clock getAvgXY]
+        set best ""
+        set best_distance 1e9
+        foreach candidate $candidates {
+            lassign $candidate net x y feed
+            if {$net eq [$clock getNet] || [eco_clock_loads $net] >= $::eco_clock_fanout} {
+                continue
+            }
+            set distance [expr {(abs($x - [lindex $xy 1]) + abs($y - [lindex $xy 2])) / 1000.0}]
+            if {$distance > $::eco_clock_reach} {
+                continue
+            }
+            set estimate [expr {$latest - $arrival + $feed + $distance * $::eco_clock_wire}]
+            if {abs($estimate - $mean) <= $::eco_clock_target && $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+                set best_estimate $estimate
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 941 [format "ECO clock: %s, flops up to %.3f ns against a mean of %.3f, has no tree net in reach." \
+                $name $latest $mean]
+            continue
+        }
+        set old [[$clock getNet] getName]
+        $clock disconnect
+        $clock connect [lindex $best 0]
+        incr moved
+        utl::info FLW 942 [format "ECO clock: %s from %s to %s, flops up to %.3f ns, estimated %.3f (mean %.3f)." \
+            $name $old [[lindex $best 0] getName] $latest $best_estimate $mean]
+    }
+    return $moved
+}
+
+proc eco_clock_srams {mean} {
+    set db [ord::get_db]
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [$inst findITerm A_CLK]
+        set driver [eco_clock_driver [$pin getNet]]
+        set tap [$driver getInst]
+        set first [[$tap getMaster] getName]
+        set lead [expr {$mean - [eco_clock_arrival $pin]}]
+        if {$lead <= $::eco_sram_lead + $::eco_sram_spread} {
+            continue
+        }
+        set best $first
+        set best_lead $lead
+        foreach cell $::eco_sram_cells {
+            $tap swapMaster [$db findMaster $cell]
+            set trial [expr {$mean - [eco_clock_arrival $pin]}]
+            if {abs($trial - $::eco_sram_lead) < abs($best_lead - $::eco_sram_lead)} {
+                set best $cell
+                set best_lead $trial
+            }
+        }
+        $tap swapMaster [$db findMaster $best]
+        if {$best ne $first} {
+            incr changed
+        }
+        utl::info FLW 943 [format "ECO clock: %s tap %s %s to %s, lead %.3f to %.3f ns (plan %.2f)." \
+            [$inst getName] [$tap getName] $first $best $lead $best_lead $::eco_sram_lead]
+    }
+    return $changed
+}
+
+proc eco_clock_balance {} {
+    lassign [eco_clock_flops] mean gates
+    set latest [tcl::mathfunc::max {*}[dict values $gates]]
+    utl::info FLW 944 [format "ECO clock: flop mean %.3f ns, latest gated flop %.3f ns, %d leaf gates." \
+        $mean $latest [dict size $gates]]
+    set srams [eco_clock_srams $mean]
+    set moved [eco_clock_gates $mean $gates]
+    utl::info FLW 945 "ECO clock: $moved leaf gates moved, $srams SRAM taps changed."
+}
