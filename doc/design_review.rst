@@ -276,3 +276,15 @@ rather than the plan.
        only (drivers picked on 25% more capacitance, setup by sizing and pin swaps,
        hold), and routes the chip again (``runs/r15_eco.rst``).
      - ``slack``, ``electrical``; the ECO's own report in the fill step's log
+   * - L9
+     - MCLK skew 0.633 ns against 0.6 in r19 (0.663 ns on its routing before the ECO).
+       Two loop-filter gate copies hung on a tree leaf that ran 0.12 ns late, so their
+       flops came 0.26 ns after the mean, and the SRAM taps of lane 1 and coefficient
+       bank 0 led the mean by 0.29 and 0.27 ns, where the plan asks 0.15. The tree step
+       sees only placement estimates.
+     - serious
+     - The ECO balances the tree on the extracted routed chip (``flow/eco_clock.tcl``):
+       late gate copies move to an ungated tree net that brings their flops near the
+       mean, and leading SRAM taps get the cell nearest the 0.15 ns lead
+       (``runs/r20_clock.rst``).
+     - ``make clock-report`` on the final database, runs r20 and r21

@@ -135,6 +135,8 @@ The project's clock report failed on the skew limit of 0.6 ns: the latest sink i
 loop-filter flop (``gen_context[4].t_high[26]``, 3.030 ns) and the earliest lane 1's
 SRAM clock pin (2.226 ns). The ECO removes the clock nets' wires with the rest and
 routes them from fresh guides, which moved the latest arrival from 2.939 to 3.030 ns.
+That cause was not checked when this was written, and it is wrong: r19's routing read
+0.663 ns before the ECO, and the cause is in the tree (``r20_clock.rst``).
 The other own checks passed on r19's final database, each beside its bad input (floorplan,
 scan shift, utilization, coefficient latency, four-state reset, top layer, density of the
 chip GDS, views and the release reports).
