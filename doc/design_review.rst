@@ -182,7 +182,9 @@ A second reading of the fixed plan found five more cases.
      - flow run r06 (shift setup +1.71 ns at placement); after the tree, ``slack`` met
        shift-mode hold at every corner in run r11 (+0.139, +0.071 and +0.030 ns at slow,
        typical and fast), in run r14 (+0.203, +0.125 and +0.066 ns) and in run r19
-       (+0.089, +0.040 and +0.015 ns), all at a lane's sample bank ``A_DIN``
+       (+0.089, +0.040 and +0.015 ns), all at a lane's sample bank ``A_DIN``, and in the
+       release run of r21 (+0.117, +0.066 and +0.045 ns) at coefficient bank 0's and
+       bank 1's ``A_DIN``
    * - C5
      - Loss of the house word clock was never detected, because the stale check ran
        only at house events.

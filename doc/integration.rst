@@ -273,6 +273,12 @@ figure and cause in ``signoff/pending``, and the run records in ``runs/``. The c
 timing excerpts in ``runs/release_clock.txt`` and ``runs/release_timing.txt`` name the
 run that wrote them in their first line.
 
+Release 1.0 is run r21: design and flow at commit 59b937c, built from an empty build
+folder, judged by ``signoff run signoff/akeley_asrc.toml --release`` at dd219d6 (which
+adds only the run's record) with ``SIGNOFF PASS``, and every own check passed on its
+final database. ``signoff/pending`` is empty. The views in ``build/flow/views`` are made
+from that build and the release run's parasitics.
+
 Known limits
 ============
 

@@ -76,3 +76,39 @@ hold, sign-off                              +0.015 ns   +0.045 ns
 
 On r20 the latest sink is ``gen_context[0].p_low[16]``, one of the groups left under
 the 0.15 ns window, and the earliest lane 0's SRAM clock pin.
+
+r21: the release build
+----------------------
+
+A clone of dcd39fe with an empty build folder ran ``make route``; its routed database
+has the same SHA-1 as r19's (``e80fd4b6``), since the stages up to routing had the same
+inputs and thread counts. The clone then moved to 59b937c, where only the fill stage's
+inputs had changed, and ``make gds`` ran the ECO at the release thread count of 12. The
+ECO made the same choices as in r20 (16 drivers, the same 4 gate copies and 3 SRAM
+taps), and the detailed router ended with 0 violations.
+
+``make signoff-run SIGNOFF_ARGS=--record`` and the groups of ``make project-checks``,
+side by side::
+
+    SIGNOFF PASS akeley_asrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.17239 hold_slack_ns=0.044812 ...
+
+    Skew 0.429 ns: latest u_core.u_loop.gen_context[0].p_low[16]$_DFF_PN0_/CLK 2.910,
+      earliest u_core.gen_lane[0].u_lane.u_sample_bank.u_macro/A_CLK 2.325
+    Hold buffers: 539, 8809 of 1191262 um2 standard-cell area (0.74%)
+    PASS MCLK skew 0.429 within 0.600
+    PASS MCLK insertion 2.910 within 3.500
+    PASS hold-buffer share 0.739 within 8.000
+
+Each own check passed on the final database, and each failed on its bad input as it
+must: top layer, the density deck on the chip GDS (and on the unfilled one), the
+finishing step on a covered die, the clock report (zero-skew limits and a removed tree),
+utilization, coefficient latency, the four-state reset check, the scan shift through
+all four chains, the floorplan check, and the views. The record was committed as
+dd219d6, and ``signoff run signoff/akeley_asrc.toml --release`` ran on the same build at
+that commit (``r21_signoff.txt``).
+
+Three SRAM clock pins still arrive after, or level with, the flop mean (lane 3 -0.045 ns,
+coefficient bank 1 +0.010 ns, coefficient bank 3 -0.039 ns on the flow's extraction).
+The balance step only delays taps that lead too far; these taps are already
+``sg13g2_buf_16`` on the earliest net in reach, and hold at the banks is met.

@@ -18,7 +18,9 @@ its 6 DRC markers are ``M2.b``. r19 is the same build with that extraction gone:
 PASS`` (``r19_signoff.txt``), while ``make clock-report`` read 0.633 ns of MCLK skew
 against 0.6. r20 is the ECO with the MCLK balance (``flow/eco_clock.tcl``) on r19's routed
 database, judged by ``signoff run --only slack,electrical,clocks,routing``
-(``r20_clock.rst``).
+(``r20_clock.rst``). r21 is the release build: a clean build whose routing equals r19's,
+with the balance in its ECO; ``SIGNOFF PASS`` with ``--record`` and with ``--release``
+(``r21_signoff.txt``), and every own check passes.
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -43,6 +45,7 @@ r17    751886e / 5348ef2           ECO routed   +0.125      0           +0.017  
 r18    751886e / edca86f           GDS          +0.146      0           +0.015    0         6      1,194,900
 r19    751886e / 072cb56           GDS          +0.146      0           +0.015    0         0      1,194,860
 r20    751886e / e4cad98 (r19)     ECO routed   +0.172      0           +0.045    0         --     --
+r21    751886e / 59b937c           GDS          +0.172      0           +0.045    0         0      1,194,871
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -60,6 +63,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``m01_mutants.rst`` (m01 and m02), ``m03_mutants.rst``.
-The pictures ``placed.png`` (r19), ``cts.png`` (r07, after the tree) and ``routed.png``
-(r19) are drawn by ``scripts/layout_picture.py``.
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``m01_mutants.rst`` (m01 and m02), ``m03_mutants.rst``.
+The pictures ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
+after the tree) and ``routed.png`` (r21) are drawn by ``scripts/layout_picture.py``.

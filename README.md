@@ -9,57 +9,61 @@ the house word clock with a time-shared third-order loop filter (50 Hz while acq
 loaded over SPI. The chip is one flat level, `akeley_asrc`, with eight 512x64 SRAMs in
 a 64-pad ring with seal ring and fill.
 
-![Routed layout, run r19: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed.png)
+![Routed layout, run r21: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed.png)
 
-**Status: not signed off.** Run r19, `make signoff` on a clean checkout of 072cb56,
-ended `SIGNOFF PASS` (29 checks passed, `lock` among them; `signoff/pending` is empty),
-but one of the project's own checks failed on the same build: `make clock-report` reads
-0.633 ns of MCLK skew against the limit of 0.6 (r14: 0.414). The ECO that closed setup,
-slew and load routes the whole chip again, clock nets included, and the latest flop's
-clock arrival grew from 2.939 to 3.030 ns. Release 1.0 has not been made.
+**Status: release 1.0, signed off.** Run r21, built from an empty build folder, ended
+`SIGNOFF PASS` in `signoff run signoff/akeley_asrc.toml --release` (30 checks passed,
+`lock` and `record` among them; `signoff/pending` is empty), and every one of the project's own
+checks passed on the same final database. Release 1.0 is that build: its design and
+flow are commit 59b937c, and the release run was made at dd219d6, which adds only the
+run's record (`runs/signoff.csv`).
 
 ## Targets
 
-Run r19 is commit 072cb56 built from a clean checkout with an empty build folder and
-judged by `signoff run signoff/akeley_asrc.toml --record` (`make signoff-run`), with the
-project's own checks run as the groups of `make project-checks`, side by side. Its synthesis, floorplan, placement and tree were built at 62eab9e and
-bc00f16 and its routing at bc00f16, whose inputs to those stages are the same as
-072cb56's; the ECO, fill and GDS were built at 072cb56. Slow corner (1.08 V, 125 C) with
-5% OCV, hold also at the fast corner, parasitics extracted by `signoff run` unless noted.
+Run r21: a clone of dcd39fe with an empty build folder ran `make route` (synthesis to
+detailed routing); the clone then moved to 59b937c, whose changes touch only the fill
+stage's inputs and documents, so that the content keys of synthesis to routing stayed the
+same and only the ECO, fill and GDS were built there (`make gds`). Its routed database is
+bit for bit the one of run r19. It was judged by `signoff run signoff/akeley_asrc.toml
+--record` (`make signoff-run SIGNOFF_ARGS=--record`), with the project's own checks run
+as the groups of `make project-checks` side by side, and then by `signoff run
+signoff/akeley_asrc.toml --release` at dd219d6. Slow corner (1.08 V, 125 C) with 5%
+OCV, hold also at the fast corner, parasitics extracted by `signoff run` unless noted.
 The runs are described in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run / commit |
 |---|---|---|---|
-| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.146 ns at slow (SPI read path); +3.324 typical, +4.099 fast (`slack` passes) | r19 / 072cb56 |
-| Scan shift, `shift` | 40 ns | +1.384 ns worst, slow | r19 / 072cb56 |
-| Hold, both modes, three corners | 50 ps uncertainty | +0.015 ns worst (func mode, fast; `slack` hold items pass) | r19 / 072cb56 |
-| MCLK skew, flops and SRAM clock pins | 0.6 ns (aim 0.5) | 0.633 ns (`make clock-report`, flow's extraction), over the limit; 0.654 ns on sign-off's slow parasitics (`runs/release_clock.txt`) | r19 / 072cb56 |
-| MCLK insertion from the pad | 3.5 ns | 3.030 ns (`make clock-report`); 3.124 ns on sign-off's slow parasitics | r19 / 072cb56 |
-| Hold buffers | under 8% of cell area | 0.74% (538 cells) | r19 / 072cb56 |
-| Static IR drop, VDD | 3% | 3.98 mV, 0.33% (`ir` passes) | r19 / 072cb56 |
-| Static IR drop, VSS | 3% | 4.7 mV, 0.39% (`ir` passes) | r19 / 072cb56 |
-| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes, every pin within its slew, load and fanout limits at all three corners | r19 / 072cb56 |
-| DRC with seal ring and fill, main decks | no marker | `drc` passes; front end and back end 0 counted markers; `Pad.fR` noted and not counted | r19 / 072cb56 |
-| LVS | clean | `lvs` passes, 21 of 21 items | r19 / 072cb56 |
-| Routing rules, opens and shorts | none | `routing` passes, 5 items | r19 / 072cb56 |
-| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,026.08 um | r19 / 072cb56 |
-| Lanes in their strips, read registers at the pins | `make check-floorplan` | 4 lanes in their strips, read registers 27.7 to 44.8 um from their pins | r19 / 072cb56 |
-| Accumulate loop | one cycle | one cycle in every lane (`make coef-latency`) | r19 / 072cb56 |
-| Coefficient address to accumulator | at most 11 stages | 9 stages (`make coef-latency`) | r19 / 072cb56 |
-| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r19 / 072cb56 |
-| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r19 / 072cb56 |
-| Coverage and mutants | the command's bars | 99.4% lines, 98.4% branches; mutants 26 of 30, control 20 of 20 | r19 / 072cb56 |
-| Cell count | about 31,000 | 53,044 logic cells (1.7 times) | r19 / 072cb56 |
-| Power, 192 kHz workload, typical | none set | 72.8 mW, 37.4 mW of it in the clock network | r19 / 072cb56 |
-| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF PASS` (`runs/r19_signoff.txt`) | r19 / 072cb56 |
+| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.172 ns at slow (SPI read path); +3.326 typical, +4.100 fast (`slack` passes) | r21 / 59b937c |
+| Scan shift, `shift` | 40 ns | +1.436 ns worst, slow | r21 / 59b937c |
+| Hold, both modes, three corners | 50 ps uncertainty | +0.045 ns worst (fast corner, both modes; `slack` hold items pass) | r21 / 59b937c |
+| MCLK skew, flops and SRAM clock pins | 0.6 ns (aim 0.5) | 0.429 ns (`make clock-report`, flow's extraction); 0.461 ns on the release run's slow parasitics, 0.200 ns fast (`runs/release_clock.txt`) | r21 / 59b937c |
+| MCLK insertion from the pad | 3.5 ns | 2.910 ns (`make clock-report`); 2.992 ns on the release run's slow parasitics | r21 / 59b937c |
+| Hold buffers | under 8% of cell area | 0.74% (539 cells) | r21 / 59b937c |
+| Static IR drop, VDD | 3% | 3.97 mV, 0.33% (`ir` passes) | r21 / 59b937c |
+| Static IR drop, VSS | 3% | 4.7 mV, 0.39% (`ir` passes) | r21 / 59b937c |
+| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes, every pin within its slew, load and fanout limits at all three corners | r21 / 59b937c |
+| DRC with seal ring and fill, main decks | no marker | `drc` passes; front end and back end 0 counted markers; `Pad.fR` noted and not counted | r21 / 59b937c |
+| LVS | clean | `lvs` passes, 21 of 21 items | r21 / 59b937c |
+| Routing rules, opens and shorts | none | `routing` passes, 5 items | r21 / 59b937c |
+| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 71,829 routed signal nets (`make top-layer`) | r21 / 59b937c |
+| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,026.08 um | r21 / 59b937c |
+| Core square at 52% starting utilization | `make utilization` | 52.4%, square | r21 / 59b937c |
+| Lanes in their strips, read registers at the pins | `make check-floorplan` | 4 lanes in their strips, read registers 27.7 to 44.8 um from their pins | r21 / 59b937c |
+| Accumulate loop | one cycle | one cycle in every lane (`make coef-latency`) | r21 / 59b937c |
+| Coefficient address to accumulator | at most 11 stages | 9 stages (`make coef-latency`) | r21 / 59b937c |
+| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r21 / 59b937c |
+| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r21 / 59b937c |
+| Coverage and mutants | the command's bars | 99.4% lines, 98.4% branches; mutants 26 of 30, control 20 of 20 | r21 / 59b937c |
+| Cell count (estimate, not a limit) | about 31,000 | 53,044 logic cells (1.7 times) | r21 / 59b937c |
+| Power, 192 kHz workload, typical | none set | 72.8 mW, 37.3 mW of it in the clock network | r21 / 59b937c |
+| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed, `record` among them; `runs/r21_signoff.txt`) | r21 / 59b937c, dd219d6 |
 
-Of the specification's three exit criteria on this build: every target met with
-extracted parasitics and the chip passing sign-off with seal ring and fill holds for
-sign-off (`SIGNOFF PASS`) but not for the MCLK skew target; the clock report does not
-hold (skew 0.654 ns and insertion 3.124 ns at slow on the sign-off parasitics,
-`runs/release_clock.txt`; lane 3's and coefficient bank 3's SRAM clock pins arrive after
-the flop mean); the sustained workload within 50,000 cycles and the bandwidth switch bit
-for bit with the model hold (bench, run r19).
+Of the specification's three exit criteria, all three hold on this build: every target
+is met with extracted parasitics and the chip passes sign-off with seal ring and fill;
+the clock report gives skew and insertion to the flops and to each SRAM clock pin at the
+slow and fast corners, and the hold-buffer share (`runs/release_clock.txt`); and the
+sustained workload converts 16 channels at 192 kHz in 39,168 cycles, within 50,000, and
+the bandwidth switch matches the model bit for bit (bench, run r21).
 
 ## What is closed and what is open
 
@@ -70,25 +74,22 @@ their strips, read registers at their pins, the interpolator at the centre, ever
 supply pad strapped to the ring, rows trimmed 3 um from the banks' sides), checked by
 `make check-floorplan` on the placed and the final database; the ECO on the kit's
 extraction (`flow/eco.tcl`), which closed the last setup endpoint and the pins over slew
-and load; routing with no violation, open or short; DRC with seal ring and fill; LVS;
-setup and hold in both modes at all three corners; the IR drop from all sixteen core
-pads; the scan shift through all four chains of the final database; the hand-off views;
-and `runs/signoff.csv`, written by the `--record` run r19. The sign-off command's
-verdict on r19 is `SIGNOFF PASS` (`runs/r19_signoff.txt`).
+and load, and balances the clock tree on the routed chip (`flow/eco_clock.tcl`, MCLK
+skew from 0.633 ns in r19 to 0.429 ns); routing with no violation, open or short; DRC
+with seal ring and fill; LVS; setup and hold in both modes at all three corners; the IR
+drop from all sixteen core pads; the scan shift through all four chains of the final
+database; the hand-off views; `runs/signoff.csv`, written by the `--record` run of r21;
+and release 1.0 (`signoff run --release`, r21).
 
-Open:
-
-* MCLK skew, `make clock-report`: 0.633 ns against 0.6 in r19 (0.414 in r14, before the
-  ECO). The latest sink is a loop-filter flop at 3.030 ns and the earliest lane 1's
-  SRAM clock pin at 2.226 ns. The ECO removes every signal wire, the clock nets' too, and
-  routes from fresh guides. The next step is to keep the clock nets' wires through the
-  ECO, or to balance the tree again after it; each needs one more build.
-* Release 1.0 and its `signoff run --release` wait for a build on which the own checks
-  pass too.
+Open, and known limits of release 1.0:
 
 * A port that runs faster than the house aliases, because the prototype's cut-off
   follows the input rate. The specification states the limitation (review case C3), and
   a decimation stage is the planned fix.
+* Three SRAM clock pins do not lead the flop mean by the plan's 0.15 ns: lane 3
+  (-0.045 ns), coefficient bank 1 (+0.010) and coefficient bank 3 (-0.039), on the flow's
+  extraction in r21. Their taps are already the strongest buffer; hold into and out of
+  the banks is met (`slack`), and the skew includes them.
 * The cell count is 1.7 times the 31,000 of the estimate, almost all of it in the loop
   filter (see `doc/plan.rst`, Cell count and LANES).
 * Mutants 0, 7, 9 and 13 survive. Each needs an input that the specification forbids or
@@ -105,6 +106,10 @@ Open:
   the detailed router could not reroute only the changed nets (660,000 violations in
   its first pass, and `DRT-1010` on its own wires into bank and pad pins). This adds
   about 25 minutes to a build.
+* The clock tree step judges the SRAM taps and the gate copies on placement estimates;
+  the ECO's balance on the extracted routed chip corrects them (`runs/r20_clock.rst`).
+  A change that moves the tree needs that step to run again, which `make` does, since
+  the fill stage follows the routed database.
 
 RTL freeze is declared at commit `751886e` (`doc/plan.rst`, RTL freeze). No RTL change
 was made since.
@@ -116,7 +121,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs, 19 minutes on 15 cores (.ci/run at edca86f: 1,148 s)
+make test       # the checks that CI runs, about 15 minutes on 15 cores (.ci/run at dcd39fe: 921 s)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
@@ -135,7 +140,10 @@ script stands in for it.
 cut on Via1 to Via4, capacitance times 1.12 at slow and 0.88 at fast), makes drivers
 stronger where a pin would be over its slew or load limit on 25% more capacitance,
 repairs setup by sizing and hold, and routes the chip again; its log gives the extracted
-slack before the repair. The target then writes the flow's GDS, adds the seal ring and
+slack before the repair. On the same extracted view it first balances MCLK
+(`flow/eco_clock.tcl`): a clock gate copy whose flops come more than 0.15 ns after the
+flop mean moves to a tree net that brings them near it, and an SRAM clock tap that leads
+the mean by more than 0.20 ns gets the cell nearest the plan's 0.15 ns lead. The target then writes the flow's GDS, adds the seal ring and
 fill (`scripts/gds_finish.py`), runs `signoff run signoff/akeley_asrc.toml` in both
 modes (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), and then the project's checks
 on the final database, each beside its bad input: `make top-layer` (no signal wire or via
@@ -143,10 +151,10 @@ above Metal5, the measure of the specification's signal layers now that the comm
 `top_layer` bar is withdrawn), the kit's density deck, MCLK skew, insertion, SRAM lead
 and hold-buffer share (`make clock-report`), utilization, coefficient latency, the
 four-state reset check, the scan shift through every chain, the floorplan check, the
-hand-off views and the release reports. In run r19 on 15 cores, with other jobs
-beside it, synthesis to placement took 17 minutes, the tree 5, routing 82, the ECO 29,
-the final report and GDS about 15, and the sign-off run 43 minutes (DRC and LVS
-most of it, with the extra rules left out). The tree runs at
+hand-off views and the release reports. In run r21 on 15 cores, with other jobs
+beside it in its first hour, synthesis to placement took 17 minutes, the tree 4, global
+routing 47 and detailed routing 26, the ECO 30, the final report and GDS 16, and the
+sign-off run 41 minutes (DRC and LVS most of it, with the extra rules left out). The tree runs at
 8 threads and routing at 12 (`ROUTE_CORES`), since a run repeats exactly only at a fixed
 thread count.
 
