@@ -110,5 +110,7 @@ that commit (``r21_signoff.txt``).
 
 Three SRAM clock pins still arrive after, or level with, the flop mean (lane 3 -0.045 ns,
 coefficient bank 1 +0.010 ns, coefficient bank 3 -0.039 ns on the flow's extraction).
-The balance step only delays taps that lead too far; these taps are already
-``sg13g2_buf_16`` on the earliest net in reach, and hold at the banks is met.
+Each is one ``sg13g2_buf_16`` fed from the seventh level of the register tree
+(``clknet_7_31_0``, ``clknet_7_44_0`` and ``clknet_7_83_0_mclk_root_regs``). The balance
+step only delays taps that lead too far; moving these three to an earlier tree net was
+not tried. Hold at the banks is met.

@@ -88,8 +88,10 @@ Open, and known limits of release 1.0:
   a decimation stage is the planned fix.
 * Three SRAM clock pins do not lead the flop mean by the plan's 0.15 ns: lane 3
   (-0.045 ns), coefficient bank 1 (+0.010) and coefficient bank 3 (-0.039), on the flow's
-  extraction in r21. Their taps are already the strongest buffer; hold into and out of
-  the banks is met (`slack`), and the skew includes them.
+  extraction in r21. Each is one `sg13g2_buf_16` fed from the seventh level of the
+  register tree. The ECO's balance only delays taps that lead too far; feeding these
+  three from an earlier tree net is not done. Hold into and out of the banks is met
+  (`slack`), and the skew includes them.
 * The cell count is 1.7 times the 31,000 of the estimate, almost all of it in the loop
   filter (see `doc/plan.rst`, Cell count and LANES).
 * Mutants 0, 7, 9 and 13 survive. Each needs an input that the specification forbids or
