@@ -213,11 +213,258 @@ values are floor(h * 2^30 + 0.5). ``model/prototype.py`` writes the table both a
 (512 rows of 16 hex digits in row order) and as 2,048 entries ``{s, h}`` in entry order,
 and the same table is loaded over SPI at power-up.
 
-The cut-off follows the input rate, not the output rate. When a port runs faster than
-the house (192 kHz in, 48 kHz out) the prototype does not remove the band between the
-house Nyquist frequency and 0.43 of the input rate, so that band aliases into the output.
-The chip is specified with this limitation. A decimation stage ahead of the 128-tap
-filter is the planned remedy.
+The cut-off follows the ring's rate. A port faster than the house is decimated before
+its ring (Decimation, below), so the cut-off lies below the house Nyquist frequency for
+every pair of rates.
+
+Decimation
+==========
+
+A port whose rate class is above the house's would alias with the prototype alone,
+because the prototype cuts at 0.43 of the port's own rate (review case C3: a full-scale
+30 kHz tone on a 192 kHz port came out at 18 kHz at full level in a 48 kHz house).
+Release 1.1 therefore decimates such a port by half-band stages before its samples enter
+the ring, so the ring never runs faster than the house's class rate. The stages run on
+the MAC lanes, since lane l already holds channel l of every port, and their results go
+back into the lane's own sample bank. No memory is added.
+
+Factor and stages
+-----------------
+
+With r_p and r_h the rate class exponents of port p and the house (r = log2 R), port p
+decimates by F = 2^f with f = r_p - r_h when r_p > r_h, and f = 0 otherwise. A port with
+f = 0 works exactly as in release 1.0.
+
+=======  ===========================  ======================================
+f        Stages, input to ring        Example
+=======  ===========================  ======================================
+0        none                         48 kHz port into a 48 kHz house
+1        S2                           192 kHz port into a 96 kHz house
+2        S1, then S2                  192 kHz port into a 48 kHz house
+=======  ===========================  ======================================
+
+Each stage is a linear-phase half-band filter that keeps every second output. S2, the
+last stage, has 87 taps. Its nonzero taps are the centre (tap 43) and the 44 even taps 0,
+2, ..., 86, which lie at odd distances from the centre, so 45 taps. S1 has 23 taps, 13 of
+them nonzero (centre 11 and the 12 even taps). A stage output with newest input x[i] (i even) is
+
+.. code-block:: text
+
+   acc = 2^21 + sum over nonzero taps t of c[t] * x[i - t]        exact
+   y   = acc >>> 22, saturated to [-2^23, 2^23 - 1]
+
+which is the lane's own MAC and rounding, so the coefficients c[t] have 22 fraction bits
+like the kernel's ``c24``. The centre coefficient is 2^21 (one half), and the others are
+symmetric (c[t] = c[L - 1 - t]).
+
+Coefficients
+------------
+
+The coefficients are integers with 22 fraction bits. Both stages have the centre
+2^21 and the same value on the two taps at each odd distance from it, and the taps of
+each stage sum to exactly 2^22, so the gain at DC is exactly 1:
+
+========  =======  =======  =======  =======
+Distance  S1 taps  S1       S2 taps  S2
+========  =======  =======  =======  =======
+0         11       2097152  43       2097152
+1         10, 12   1293238  42, 44   1332415
+3         8, 14    -333048  40, 46   -437058
+5         6, 16    117085   38, 48   253924
+7         4, 18    -35519   36, 50   -172773
+9         2, 20    7701     34, 52   125902
+11        0, 22    -881     32, 54   -94876
+13                          30, 56   72661
+15                          28, 58   -55962
+17                          26, 60   43061
+19                          24, 62   -32927
+21                          22, 64   24930
+23                          20, 66   -18612
+25                          18, 68   13666
+27                          16, 70   -9822
+29                          14, 72   6893
+31                          12, 74   -4690
+33                          10, 76   3087
+35                          8, 78    -1938
+37                          6, 80    1157
+39                          4, 82    -635
+41                          2, 84    319
+43                          0, 86    -146
+========  =======  =======  =======  =======
+
+Each stage was designed by the Remez exchange over the cosines at odd distances, with
+the last side tap tied to the others so that the sum holds before rounding. Every
+stopband frequency of a stage is weighted by what the other stage and the prototype let
+through there, taken over the twelve decimated pairs of rates and the band in which the
+alias must stay 90 dB down (Alias and passband), and by at least 1 above 0.45 of the
+stage's input rate. Three rounds that alternate between S2 and S1 settle the weights.
+The values are then rounded, and if the taps miss their sum, the one
+rounding nearest a half is turned the other way. ``python3 model/halfband.py`` computes
+the values again and writes S1's 23 and S2's 87 taps in tap order, as 24-bit hex words,
+to ``tests/cases/halfband.hex``.
+
+Alias and passband
+------------------
+
+The ring of a decimated port runs at R_p / F, which across the two rate families is up to
+96 / 88.2 = 1.088 times the house rate. The prototype is only 90 dB down above 0.455 of
+the ring rate (-20 dB at 0.44). S2 must therefore stop every band that would fold between
+the house Nyquist frequency and 0.455 of the ring rate, which puts its stopband edge at
+0.56 of its output rate. S1 only has to stop the bands that fold into S2's pass and
+transition bands, from 0.72 of its output rate up.
+
+HALFBAND_FIGURES
+
+Sample bank regions
+-------------------
+
+A decimated port keeps its 256 sample slots (128 words) in each lane's bank, split into
+regions. The ring holds the decimated samples that the kernel reads, S2's region the
+history at S2's input rate, and S1's region the history at the port rate.
+
+=====  ================  ================  ================  =========
+f      Ring              S2 region         S1 region         Used
+=====  ================  ================  ================  =========
+1      slots 0 to 161    slots 162 to 255                    256
+2      slots 0 to 133    slots 134 to 223  slots 224 to 255  256
+=====  ================  ================  ================  =========
+
+Slot s of a region with base b lies in word ``{p, (b + s)[7:1]}`` in the half given by
+bit 0 of ``b + s``. Every base and size is even, so region slot pairs share a word.
+
+A region has a write slot ``S``, the index ``N`` of its newest sample and a ``fresh``
+flag. A write of a sample with index k steps ``S`` to ``(S + 1) mod size``, writes slot
+``S`` and sets ``N = k``. The first write after a clear (``fresh``) writes slot 0. The
+sample with index k' is read from slot
+
+.. code-block:: text
+
+   slot(k') = (S - ((N - k') mod 2^16)) mod size
+
+which is defined only while ``(N - k') mod 2^16`` is below the size. Indices come from the
+word-clock count. A received frame has index k, its count as in release 1.0. An S1
+output with newest input x[i] has index i >> 1 in S2's index space, and an S2 output
+has index i >> 1 in the ring's space. So the ring's index of the sample whose newest
+input is x[k] is k >> f, and that is the loop filter's decimated count modulo 2^(16 - f)
+(below). We use a write slot stepped modulo the size because a slot taken as the count
+modulo a size that is not a power of two would jump when the 16-bit count wraps (review
+case D2). The indices need no reseeding at a restart or a receiver reset, because the
+count itself is the index.
+
+Sizes
+-----
+
+The passes of a house event start from the regions' state after the waiting frames are
+written (below). For a stage with U outputs at most in a frame, the oldest output due has
+its newest input at most 2U - 1 behind the region's newest sample, and at most two more
+frames arrive before its pass has read its last tap. The oldest tap is L - 1 further back,
+and the slot that a new frame takes must not be one that a pass still reads. With U = 3
+for S1 and U = 2 for S2 (Schedule, below):
+
+.. code-block:: text
+
+   S1 region, f = 2   5 + 2 + 22 + 1 = 30 slots, taken as 32
+   S2 region, f = 2   3 + 86 + 1     = 90 slots (written by S1, never during S2 passes)
+   S2 region, f = 1   3 + 2 + 86 + 1 = 92 slots, taken as 94
+   ring               the rest: 134 (f = 2) and 162 (f = 1)
+
+The kernel reads indices ``base - 127`` to ``base``, with ``base = pos_int + 64`` as in
+release 1.0 but now modulo 2^(16 - f). Its reads are in the ring while
+
+.. code-block:: text
+
+   d = (N_ring - base) mod 2^(16 - f)        d <= size - 128
+
+that is d up to 6 at f = 2 and up to 34 at f = 1. In lock d lies between 0 and 3, because
+the kernel's newest sample trails the decimated count by about 2 and the newest ring
+sample trails it by less than 1 plus one batch. A port whose d is out of range, whose ring
+is still ``fresh``, or whose ring has not been refilled since a per-port clear gives zero
+words in that frame.
+
+Passes
+------
+
+Stage s of port p keeps the even index ``P`` of the newest input of its next output. At
+a house event the outputs due are those with newest input index i even and
+``(N_in - i) mod 2^16 < 2^15`` for i from ``P`` on, where ``N_in`` is the newest index of
+the stage's input region. If more than U are due, only the newest U are computed (i runs
+from ``(N_in & ~1) - 2 (U - 1)``), so a fault that piles up inputs costs a gap instead of
+a late frame. After the passes ``P`` is the newest computed i plus 2. The first write into
+a ``fresh`` input region sets ``P`` to its index rounded up to even.
+
+A pass reads its nonzero taps newest first, then the centre tap, one tap per cycle, and
+the interpolator puts the stage's coefficient into its broadcast register in place of an
+interpolated one, so the coefficient path stays 9 stages long. Each lane rounds and
+saturates its result as above and writes it into its own bank, at the next slot of the
+stage's output region, in a cycle in which the engine reads no sample word.
+
+Schedule
+--------
+
+At each house event the engine
+
+#. takes the positions, the factors F and the enables, as in release 1.0;
+#. writes every waiting received frame into the banks, so that an input counts as
+   arrived only once it is written;
+#. runs every S1 pass, port 0 to 3, oldest first;
+#. waits until the last S1 result is written, then runs every S2 pass in the same order;
+#. waits until the last S2 result is written, then runs the four kernel passes of
+   release 1.0.
+
+Each pass starts with one cycle without a read, in which a waiting frame can be written,
+and a result write holds the issue of taps for one cycle. The passes run whatever ``RUN``
+is, so the histories and rings stay current; ``RUN`` gates only the kernel passes. The
+worst case over the 1,000 ppm tolerance of both clocks is 3 S1 outputs and 2 S2 outputs a
+port and house frame (5 inputs at most in a 44.1 kHz frame from a 192 kHz port).
+
+=============================  ===============  ===============  ===============
+Cycles                         192 kHz house    96 kHz house     48 kHz house
+=============================  ===============  ===============  ===============
+Waiting frames                 0                4                4
+S1, 4 ports x 3 x 15                                             180
+Result wait                                                      12
+S2, 4 ports x 2 x 47                            376              376
+Result wait                                     12               12
+Kernel, as release 1.0         560              560              560
+Total                          560              952              1,144
+Budget at -1,000 ppm           599              1,159            2,358
+=============================  ===============  ===============  ===============
+
+The 88.2 and 44.1 kHz houses have longer frames, so the 96 and 48 kHz columns bound them.
+A waiting frame is written within one pass of 47 cycles at most, far inside the 599 cycles
+before its port's next frame, so no frame is dropped.
+
+Loop filter and positions
+-------------------------
+
+A decimated port's sample count n and its quotient Q count decimated samples. At a start
+``n = k >> f``, a running update adds ``R_p >> f`` to n, and the divider forms
+``div(R_p >> f, P)``. The update rule and the event order are those of release 1.0. The
+position's integer part is taken as 16 bits (``x[79:64]``), of which the kernel uses
+bits 15-f to 0 at a decimated port and bits 7 to 0 as before. ``RATIO_p`` keeps its
+meaning in input samples per output sample, ``((P_h >> 24) * Q_p) >> (40 + r_h - f)``.
+
+Rate class changes and clears
+-----------------------------
+
+F follows ``RATE_CLASS`` at once in the loop filter and at the next house event in the
+engine, so no pass runs on a half-changed layout. A ``RATE_CLASS`` write that changes a
+port's F restarts that port's context (as the lock rules do) and makes the engine clear
+the port's 128 words in every bank, beginning at the house event at which the new F
+takes effect. The clear takes the cycles that the engine leaves free, frames of that port
+are not written while it runs, and afterwards every region of the port is ``fresh``. A
+change of the house's class restarts every port whose F changes. Outputs of a cleared port
+stay zero until its ring has been written as many times as it has slots (256 at f = 0).
+The engine reset clears all four banks as in release 1.0, which makes every region
+``fresh`` but does not hold the outputs.
+
+A receiver reset writes zero frames at its port's events as in release 1.0, which at a
+decimated port are inputs of its first stage like any other.
+
+Latency
+-------
+
+HALFBAND_LATENCY
 
 Loop filter
 ===========
