@@ -2,11 +2,13 @@
 # Bit-exact chip model driven by a test vector
 
 import argparse
+import bisect
 import sys
 
 import numpy as np
 
 import clocking
+import decimation
 import engine
 import loop_filter
 import vecfile
@@ -43,8 +45,9 @@ FIELD_TSTAMP = 12
 
 ORDER_TICK = 5
 ORDER_ARRIVAL = 6
-ORDER_WRITE = 7
-ORDER_CHECK = 8
+ORDER_SNAPSHOT = 7
+ORDER_WRITE = 8
+ORDER_CHECK = 9
 
 
 def context_address(context, field):
@@ -83,6 +86,14 @@ class Chip:
         self.position = [0] * PORTS
 
         self.ring = np.zeros((PORTS, engine.RING, engine.CHANNELS), dtype=np.int64)
+        self.taps = decimation.stage_taps()
+        self.paths = [decimation.PortPath(0, self.taps) for _ in range(PORTS)]
+        self.pending = {port: [] for port in range(PORTS)}
+        self.clearing = [None] * PORTS
+        self.deferred = {}
+        self.count_start = dict(vector.counts)
+        self.arrival_stamps = {port: [arrival.timestamp for arrival in arrivals]
+                               for port, arrivals in self.clocks.arrivals.items()}
         self.reset_changes = {port: [] for port in range(PORTS)}
         self.recent_reads = {port: [] for port in range(PORTS)}
         self.recent_writes = {port: [] for port in range(PORTS)}
@@ -135,7 +146,12 @@ class Chip:
             gains[addr - ADDR_GAIN_TRK] = data & mask(22)
             settings.gain_trk = tuple(gains)
         elif addr == ADDR_RATE_CLASS:
+            before = [settings.decimation(port) for port in range(PORTS)]
             settings.rate_class = data & mask(10)
+            for port in range(PORTS):
+                if settings.decimation(port) != before[port]:
+                    self.loop.contexts[port].restart()
+                    self.loop.log.append(("reclass", port, settings.decimation(port)))
         elif addr == ADDR_COEF_ADDR:
             self.coef_addr = data & mask(11)
         elif addr == ADDR_COEF_LO:
@@ -260,6 +276,8 @@ class Chip:
         for source, events in clocks.events.items():
             for event in events:
                 items.append((event.timestamp, source, "event", event))
+        for event in clocks.events[HOUSE]:
+            items.append((event.timestamp + clocking.LOOP_LATENCY, ORDER_SNAPSHOT, "snapshot", event))
         for port, arrivals in clocks.arrivals.items():
             for arrival in arrivals:
                 items.append((arrival.timestamp, ORDER_ARRIVAL, "arrival", arrival))
@@ -294,25 +312,38 @@ class Chip:
 
     # Timeline actions
 
+    def count_of(self, source, frame):
+        return (self.count_start.get(source, 0) + frame) & mask(16)
+
     def do_event(self, stamp, event):
         source = event.source
-        self.counts[source] = event.frame & mask(16)
-        self.loop.event(source, stamp, event.frame)
+        self.counts[source] = self.count_of(source, event.frame)
+        self.loop.event(source, stamp, self.counts[source])
         if source == HOUSE:
             self.house_event(stamp, event.frame)
         elif (self.control.rx_reset >> source) & 1:
-            self.write_frame(stamp, source, event.frame, [0] * engine.CHANNELS)
+            self.port_input(stamp, source, self.counts[source], [0] * engine.CHANNELS)
 
     def do_arrival(self, stamp, arrival):
         port = arrival.port
         if not self.clocks.receiver_running(port, arrival.frame, self.reset_changes[port]):
             return
         samples = self.vector.inputs.get((port, arrival.frame), [0] * engine.CHANNELS)
-        self.write_frame(stamp, port, self.counts[port], samples)
+        self.port_input(stamp, port, self.counts[port], samples)
+
+    # Frames of a port being cleared are dropped, those of a decimated port wait for the
+    # snapshot of the next house event
+    def port_input(self, stamp, port, count, samples):
+        if self.clearing[port] is not None:
+            return
+        if self.paths[port].f == 0:
+            self.write_frame(stamp, port, count, samples)
+        else:
+            self.pending[port].append((stamp, count, list(samples)))
 
     def write_frame(self, stamp, port, count, samples):
         index = count % engine.RING
-        self.ring[port, index, :] = samples
+        self.paths[port].write_input(self.ring[port], count, samples)
         self.recent_writes[port] = [item for item in self.recent_writes[port]
                                     if stamp - item[0] <= clocking.SAMPLE_WRITE_GUARD] + [(stamp, index)]
         for read_stamp, frame, indices in self.recent_reads[port]:
@@ -365,16 +396,25 @@ class Chip:
         words = []
         for port, (pos_int, pos_frac, ratio) in enumerate(positions):
             self.ratio[port] = ratio
-            self.position[port] = (pos_int << 21) | pos_frac
+            self.position[port] = ((pos_int & 0xFF) << 21) | pos_frac
             enabled = (self.loop.running(port) and house_running and not (control.rx_reset >> port) & 1
                        and not self.mute and not control.soft_mute and control.run)
-            if enabled:
-                enables |= 1 << port
-                words += engine.convolve(self.interpolator, self.ring[port], pos_int, pos_frac)
-                indices = set(engine.kernel_indices(pos_int))
+            enables |= enabled << port
+            if self.clearing[port] is not None:
+                self.end_clear(port, stamp)
+            factor_log = self.settings.decimation(port)
+            if factor_log != self.paths[port].f:
+                self.clear_port(port, factor_log, house_count)
+            path = self.paths[port]
+            indices = set()
+            if path.f > 0:
+                self.deferred[(house_count, port)] = (pos_int, pos_frac, enabled)
+                words += [0] * engine.CHANNELS
+            elif enabled and path.ready():
+                words += engine.convolve(self.interpolator, self.ring[port], pos_int & 0xFF, pos_frac)
+                indices = set(engine.kernel_indices(pos_int & 0xFF))
             else:
                 words += [0] * engine.CHANNELS
-                indices = set()
             frame = house_count + 1
             self.recent_reads[port] = [item for item in self.recent_reads[port]
                                        if stamp - item[0] <= clocking.ENGINE_SPAN] + [(stamp, frame, indices)]
@@ -384,6 +424,96 @@ class Chip:
                                           f"just before house event {house_count}")
         self.outputs[house_count + 1] = (enables, words)
         self.house_log.append((stamp, house_count, positions, enables))
+
+    # Per-port clear on a change of F, from this house event to the next, frames dropped
+
+    def clear_port(self, port, factor_log, house_count):
+        self.ring[port, :, :] = 0
+        self.paths[port] = decimation.PortPath(factor_log, self.taps, held=True)
+        self.pending[port] = []
+        self.clearing[port] = house_count
+        self.recent_reads[port] = []
+        self.recent_writes[port] = []
+
+    def end_clear(self, port, stamp):
+        self.clearing[port] = None
+        for arrival_stamp, _, _ in self.port_inputs(port, stamp - clocking.SAMPLE_WRITE_GUARD,
+                                                    stamp + clocking.WRITE_GUARD_AFTER):
+            self.conflicts.append(f"port {port} frame at {arrival_stamp} near the end of its clear at {stamp}")
+
+    # Snapshot of a house event: waiting frames written, stage passes, decimated kernels
+
+    def do_snapshot(self, stamp, event):
+        house_count = event.frame
+        guard = self.clocks.write_guard(stamp)
+        for port in range(PORTS):
+            deferred = self.deferred.pop((house_count, port), None)
+            if deferred is None or self.paths[port].f == 0 or self.clearing[port] is not None:
+                self.pending[port] = []
+                continue
+            self.decimated_frame(port, house_count, stamp, guard, *deferred)
+
+    def decimated_frame(self, port, house_count, stamp, guard, pos_int, pos_frac, enabled):
+        path = self.paths[port]
+        bank = self.ring[port]
+        queue = self.pending[port]
+        self.pending[port] = []
+        settled = [item for item in queue if item[0] < guard[0]]
+        near = [item for item in queue if item[0] >= guard[0]]
+        later = self.port_inputs(port, stamp + 1, guard[1])
+        for _, count, samples in settled:
+            path.write_input(bank, count, samples)
+
+        # Outcomes with the frames near the snapshot on either side of it
+        worlds = []
+        if near:
+            worlds.append((path.copy(), bank.copy(), []))
+        if later:
+            worlds.append((path.copy(), bank.copy(), near + later))
+        for _, count, samples in near:
+            path.write_input(bank, count, samples)
+        outcome, words = self.frame_outcome(path, bank, pos_int, pos_frac, enabled)
+        for other_path, other_bank, inputs in worlds:
+            for _, count, samples in inputs:
+                other_path.write_input(other_bank, count, samples)
+            if self.frame_outcome(other_path, other_bank, pos_int, pos_frac, enabled)[0] != outcome:
+                self.conflicts.append(f"port {port} output frame {house_count + 1} depends on a frame "
+                                      f"arriving near the snapshot at {stamp}")
+                break
+        if enabled and outcome[1]:
+            newest = path.newest_input(pos_int)
+            for arrival_stamp, count, _ in near + later:
+                if (newest - count) % (1 << 16) < 1 << 15:
+                    self.conflicts.append(f"port {port} kernel of output frame {house_count + 1} reads "
+                                          f"the input arriving at {arrival_stamp}")
+        enables, all_words = self.outputs[house_count + 1]
+        all_words[4 * port:4 * port + 4] = words
+
+    def frame_outcome(self, path, bank, pos_int, pos_frac, enabled):
+        bound = tuple(path.passes(bank))
+        if not enabled:
+            return (bound, False, None), [0] * engine.CHANNELS
+        words, rows, _ = path.kernel(self.interpolator, bank, pos_int, pos_frac)
+        active = rows is not None and path.ready()
+        return (bound, active, tuple(words)), words
+
+    def port_inputs(self, port, first, last):
+        # Frames of a port with stamps in [first, last], as far as the timeline can tell
+        clocks = self.clocks
+        found = []
+        stamps = self.arrival_stamps[port]
+        for position in range(bisect.bisect_left(stamps, first), bisect.bisect_right(stamps, last)):
+            arrival = clocks.arrivals[port][position]
+            if not clocks.receiver_running(port, arrival.frame, self.reset_changes[port]):
+                continue
+            events = clocks.event_stamps[port]
+            frame = clocks.events[port][bisect.bisect_right(events, arrival.timestamp) - 1].frame
+            samples = self.vector.inputs.get((port, arrival.frame), [0] * engine.CHANNELS)
+            found.append((arrival.timestamp, self.count_of(port, frame), list(samples)))
+        if (self.control.rx_reset >> port) & 1:
+            for event in clocks.events_between(port, first, last):
+                found.append((event.timestamp, self.count_of(port, event.frame), [0] * engine.CHANNELS))
+        return sorted(found, key=lambda item: item[0])
 
 
 def simulate(vector, **options):

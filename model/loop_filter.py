@@ -12,6 +12,7 @@ D_BITS = 56
 Q_BITS = 40
 ERROR_BITS = 40
 COUNT_BITS = 16
+POSITION_BITS = 16
 GOOD_BITS = 13
 BAD_LIMIT = 4
 
@@ -55,8 +56,12 @@ def gain_fields(register):
     return register & 0xFFFF, (register >> 16) & 0x3F
 
 
+def rate_shift(code):
+    return min(code & 3, 2)
+
+
 def rate_factor(code):
-    return 1 << min(code & 3, 2)
+    return 1 << rate_shift(code)
 
 
 def divide(rate, period):
@@ -117,6 +122,13 @@ class LoopSettings:
     def rate(self, context):
         return rate_factor(self.rate_class >> (2 * context))
 
+    def decimation(self, context):
+        if context == HOUSE:
+            return 0
+        port = rate_shift(self.rate_class >> (2 * context))
+        house = rate_shift(self.rate_class >> (2 * HOUSE))
+        return max(0, port - house)
+
     def enabled(self, context):
         return (self.ctx_enable >> context) & 1
 
@@ -139,29 +151,31 @@ class LoopFilter:
         if count % rate:
             return
 
+        # A decimated port counts samples of its ring
+        shift = self.settings.decimation(index)
         if context.phase == PHASE_WAIT_FIRST:
             context.T = timestamp << 24
-            context.n = count & mask(COUNT_BITS)
+            context.n = (count & mask(COUNT_BITS)) >> shift
             if context.preset:
                 context.phase = PHASE_RUNNING
                 context.Q = context.QN
-                context.QN = divide(rate, context.P)
+                context.QN = divide(rate >> shift, context.P)
             else:
                 context.phase = PHASE_WAIT_SECOND
         elif context.phase == PHASE_WAIT_SECOND:
             interval = (timestamp - (context.T >> 24)) & mask(32)
             context.T = timestamp << 24
-            context.n = count & mask(COUNT_BITS)
+            context.n = (count & mask(COUNT_BITS)) >> shift
             if START_INTERVAL_MIN <= interval < START_INTERVAL_MAX:
                 context.P = interval << 48
                 context.D = 0
                 context.phase = PHASE_RUNNING
                 context.Q = context.QN
-                context.QN = divide(rate, context.P)
+                context.QN = divide(rate >> shift, context.P)
         elif context.phase == PHASE_RUNNING:
-            self.running_update(index, context, timestamp, rate)
+            self.running_update(index, context, timestamp, rate, shift)
 
-    def running_update(self, index, context, timestamp, rate):
+    def running_update(self, index, context, timestamp, rate, shift=0):
         settings = self.settings
         predicted = (context.T + (context.P >> 24)) & mask(T_BITS)
         error = saturate(to_signed((timestamp << 24) - predicted, T_BITS), ERROR_BITS)
@@ -180,9 +194,9 @@ class LoopFilter:
         context.T = (context.T + (context.P >> 24) + (p1 >> s1)) & mask(T_BITS)
         context.P = (context.P + drift + ((p2 << 24) >> s2)) & mask(P_BITS)
         context.D = (context.D + ((p3 << 24) >> s3)) & mask(D_BITS)
-        context.n = (context.n + rate) & mask(COUNT_BITS)
+        context.n = (context.n + (rate >> shift)) & mask(COUNT_BITS)
         context.Q = context.QN
-        context.QN = divide(rate, context.P)
+        context.QN = divide(rate >> shift, context.P)
         self.log.append(("update", index, timestamp, error))
 
         # Lock bookkeeping
@@ -236,10 +250,11 @@ class LoopFilter:
         for port in range(PORTS):
             context = self.contexts[port]
             dt = saturate(to_signed(tau - context.T, T_BITS), ERROR_BITS)
+            shift = self.settings.decimation(port)
             x = (context.n << 64) + dt * context.Q - (POSITION_OFFSET << 64)
-            pos_int = (x >> 64) & 0xFF
+            pos_int = (x >> 64) & mask(POSITION_BITS)
             pos_frac = (x >> 43) & mask(21)
-            ratio = (((house.P >> 24) * context.Q) >> (40 + house_shift)) & mask(32)
+            ratio = (((house.P >> 24) * context.Q) >> (40 + house_shift - shift)) & mask(32)
             results.append((pos_int, pos_frac, ratio))
         return results
 

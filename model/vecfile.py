@@ -53,6 +53,7 @@ class Vector:
     sck: int = 50000
     ports: dict = field(default_factory=dict)
     gaps: list = field(default_factory=list)
+    counts: dict = field(default_factory=dict)
     inputs: dict = field(default_factory=dict)
     spi: list = field(default_factory=list)
     pins: list = field(default_factory=list)
@@ -65,6 +66,11 @@ class Vector:
         if period % 4 or start % 2 or delay % 2:
             raise ValueError(f"port {index}: period must be a multiple of 4, start and delay even")
         self.ports[index] = Port(index, period, start, delay)
+
+    def preset_count(self, source, value):
+        if value % 4 or not 0 <= value < 1 << 16:
+            raise ValueError(f"count of source {source}: a multiple of 4 below 65536")
+        self.counts[source] = value
 
     def add_gap(self, port, after_frame, length):
         if length % 4:
@@ -91,6 +97,8 @@ def write_vector(path, vector, generator="model/gen_vectors.py"):
         lines.append(f"port {port.index} {port.period} {port.start} {port.delay}")
     for gap in vector.gaps:
         lines.append(f"gap {gap.port} {gap.after_frame} {gap.length}")
+    for source in sorted(vector.counts):
+        lines.append(f"count {source} {vector.counts[source]}")
 
     # Timed stimulus and checks in time order
     timed = []
@@ -137,6 +145,8 @@ def read_vector(path):
                 vector.add_port(*(int(token) for token in tokens[1:5]))
             elif kind == "gap":
                 vector.add_gap(*(int(token) for token in tokens[1:4]))
+            elif kind == "count":
+                vector.preset_count(int(tokens[1]), int(tokens[2]))
             elif kind == "in":
                 samples = [signed24(int(token, 16)) for token in tokens[3:7]]
                 vector.inputs[(int(tokens[1]), int(tokens[2]))] = samples

@@ -48,12 +48,14 @@ class SilentTick(loop_filter.LoopFilter):
 
 
 def ratio_and_step(chip, port):
+    # Positions count ring samples, F input samples each
     enabled = [entry for entry in chip.house_log if entry[3] >> port & 1]
     ratio = chip.ratio[port] / (1 << 24)
     first, last = enabled[2], enabled[-1]
     frames = last[1] - first[1]
-    steps = (last[2][port][0] - first[2][port][0]) % 256 + (last[2][port][1] - first[2][port][1]) / (1 << 21)
-    return ratio, steps / frames
+    steps = (last[2][port][0] - first[2][port][0]) % (1 << 16) + (last[2][port][1] - first[2][port][1]) / (1 << 21)
+    factor = 1 << chip.settings.decimation(port)
+    return ratio, factor * steps / frames
 
 
 def ring_follows_count(chip, vector, port, frames):
@@ -69,9 +71,8 @@ def stale_restarts(chip):
 
 
 class RateTest(unittest.TestCase):
-    def run_r5(self, **options):
-        scenario = locked_scenario("r5", [192000, 192000, 96000, 44100, 48000])
-        house = scenario.port_timing(HOUSE)
+    def run_r5(self, house_rate=48000, **options):
+        scenario = locked_scenario("r5", [192000, 192000, 96000, 44100, house_rate])
         gen_vectors.tone_inputs(scenario, [192000, 192000, 96000, 44100], 16, 700)
         return scenario.finish(16, **options)
 
@@ -83,10 +84,15 @@ class RateTest(unittest.TestCase):
         self.assertAlmostEqual(ratio_and_step(chip, 2)[0], 2.0, delta=0.001)
         self.assertAlmostEqual(ratio_and_step(chip, 3)[0], 44100 / 48000, delta=0.001)
 
+    def test_192k_into_192k_gives_ratio_1(self):
+        chip = self.run_r5(192000)
+        self.assertAlmostEqual(ratio_and_step(chip, 0)[0], 1.0, delta=0.001)
+
+    # Into a 48 kHz house every port steps by R >> f = 1, so the fault shows at 192 kHz only
     def test_check_fails_on_rate_blind_quotient(self):
-        chip = self.run_r5(loop=RateBlindQuotient())
+        chip = self.run_r5(192000, loop=RateBlindQuotient())
         ratio, _ = ratio_and_step(chip, 0)
-        self.assertGreater(abs(ratio - 4.0), 0.5)
+        self.assertGreater(abs(ratio - 1.0), 0.5)
 
 
 class ReceiverResetTest(unittest.TestCase):

@@ -58,8 +58,8 @@ def ramp_followed(drifts, ramp):
 
 class QuantizedDrift(LoopFilter):
     # D held to 24 fraction bits, where k3 e stays below one LSB at 2 Hz
-    def running_update(self, index, context, timestamp, rate):
-        super().running_update(index, context, timestamp, rate)
+    def running_update(self, index, context, timestamp, rate, shift=0):
+        super().running_update(index, context, timestamp, rate, shift)
         context.D &= ~((1 << 24) - 1) & ((1 << loop_filter.D_BITS) - 1)
 
 
