@@ -91,6 +91,8 @@ class Chip:
         self.pending = {port: [] for port in range(PORTS)}
         self.clearing = [None] * PORTS
         self.deferred = {}
+        self.clears = []
+        self.refills = []
         self.count_start = dict(vector.counts)
         self.arrival_stamps = {port: [arrival.timestamp for arrival in arrivals]
                                for port, arrivals in self.clocks.arrivals.items()}
@@ -238,6 +240,13 @@ class Chip:
                 if (changed >> (8 + context)) & 1:
                     sources.update((context, HOUSE))
             return [(source, None) for source in sorted(sources)]
+        if addr == ADDR_RATE_CLASS:
+            sources = [(HOUSE, None)] if HOUSE in enabled else []
+            for port in enabled:
+                if port != HOUSE:
+                    rate = loop_filter.rate_factor(data >> (2 * port))
+                    sources.append((port, min(rate, self.settings.rate(port))))
+            return sources
         if ADDR_LOCK_THR <= addr <= ADDR_RATE_CLASS:
             return [(source, None) for source in enabled]
         if addr >= ADDR_CONTEXT:
@@ -415,6 +424,8 @@ class Chip:
                 indices = set(engine.kernel_indices(pos_int & 0xFF))
             else:
                 words += [0] * engine.CHANNELS
+            if path.f == 0:
+                self.note_refill(port, path, house_count)
             frame = house_count + 1
             self.recent_reads[port] = [item for item in self.recent_reads[port]
                                        if stamp - item[0] <= clocking.ENGINE_SPAN] + [(stamp, frame, indices)]
@@ -432,8 +443,14 @@ class Chip:
         self.paths[port] = decimation.PortPath(factor_log, self.taps, held=True)
         self.pending[port] = []
         self.clearing[port] = house_count
+        self.clears.append((house_count, port))
         self.recent_reads[port] = []
         self.recent_writes[port] = []
+
+    def note_refill(self, port, path, house_count):
+        if path.held and path.ready():
+            self.refills.append((house_count, port))
+            path.held = False
 
     def end_clear(self, port, stamp):
         self.clearing[port] = None
@@ -488,6 +505,7 @@ class Chip:
                                           f"the input arriving at {arrival_stamp}")
         enables, all_words = self.outputs[house_count + 1]
         all_words[4 * port:4 * port + 4] = words
+        self.note_refill(port, path, house_count)
 
     def frame_outcome(self, path, bank, pos_int, pos_frac, enabled):
         bound = tuple(path.passes(bank))

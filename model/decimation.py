@@ -81,7 +81,9 @@ class Stage:
         return [(first + 2 * k) % modulus for k in range(min(count, self.cap))], count > self.cap
 
     def output(self, bank, index):
-        rows = [self.source.row(index - t) for t in self.distances]
+        source = self.source
+        distance = (source.newest - index + self.distances) % source.modulus
+        rows = source.base + (source.slot - distance) % source.size
         acc = self.coefficients @ bank[rows] + ROUNDING
         return np.clip(acc >> SHIFT, -(1 << 23), (1 << 23) - 1)
 

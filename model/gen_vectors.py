@@ -10,6 +10,7 @@ import numpy as np
 
 import asrc_model
 import clocking
+import decimation
 import engine
 import loop_filter
 import prototype
@@ -28,7 +29,7 @@ CS_HIGH_PS = 200_000
 SEARCH_STEP_PS = 100_000
 
 # Events are listed up to here while the SPI traffic is placed
-PROVISIONAL_END_PS = 3_000_000_000
+PROVISIONAL_END_PS = 10_000_000_000
 
 # BCLK periods (ps, multiples of 4) near 128 x fs
 BCLK_PS = {
@@ -66,6 +67,7 @@ class Scenario:
         self.spi_free = SETUP_START_PS
         self.control = CONTROL_RESET
         self.rate_codes = [0] * 5
+        self.rate_class_written = 0
         self.clocks = None
 
     # Clocks and data
@@ -108,6 +110,12 @@ class Scenario:
                 if (changed >> (8 + context)) & 1:
                     sources.update((context, HOUSE))
             return [(source, None) for source in sorted(sources)]
+        if addr == ADDR_RATE_CLASS:
+            sources = [(HOUSE, None)]
+            for port in range(PORTS):
+                rates = [loop_filter.rate_factor(value >> (2 * port)) for value in (data, self.rate_class_written)]
+                sources.append((port, min(rates)))
+            return sources
         if ADDR_LOCK_THR <= addr <= ADDR_RATE_CLASS:
             return [(source, None) for source in range(5)]
         if addr >= asrc_model.ADDR_CONTEXT:
@@ -117,6 +125,11 @@ class Scenario:
 
     def update_rate(self, context):
         return 1 << self.rate_codes[context]
+
+    def decimation(self, context):
+        if context == HOUSE:
+            return 0
+        return max(0, self.rate_codes[context] - self.rate_codes[HOUSE])
 
     def read_sources(self, addr):
         if addr in (ADDR_STATUS, ADDR_IRQ_STATUS):
@@ -148,6 +161,8 @@ class Scenario:
         self.spi_free = clocks.spi_end(access) + CS_HIGH_PS
         if addr == ADDR_CONTROL:
             self.control = data
+        if addr == ADDR_RATE_CLASS:
+            self.rate_class_written = data
         return access
 
     def read(self, addr, earliest=0, mask=0xFFFFFFFF):
@@ -187,13 +202,13 @@ class Scenario:
 
     # Register groups
 
-    def rate_classes(self):
+    def rate_classes(self, earliest=0):
         value = sum(code << (2 * index) for index, code in enumerate(self.rate_codes))
-        self.write(ADDR_RATE_CLASS, value)
+        return self.write(ADDR_RATE_CLASS, value, earliest=earliest)
 
     def context(self, index, P, state, T=0, D=0, n=0, fields=range(12)):
         rate = 1 << self.rate_codes[index]
-        Q = loop_filter.divide(rate, P)
+        Q = loop_filter.divide(rate >> self.decimation(index), P)
         values = {
             0: (T >> 24) & 0xFFFFFFFF, 1: T & 0xFFFFFF,
             2: P >> 32, 3: P & 0xFFFFFFFF,
@@ -639,6 +654,124 @@ def context_ahead():
     return scenario
 
 
+# Decimated ports
+
+def ppm_period(rate, ppm):
+    return round(BCLK_PS[rate] * (1_000_000 - ppm) / 1_000_000 / 4) * 4
+
+
+def refill_time(scenario, rate, port):
+    # Time after the first house event by which the port's ring has been refilled
+    shift = scenario.decimation(port)
+    ring = decimation.LAYOUT[shift]["ring"][1]
+    return int((ring + 12) * (1 << shift) * 1e12 / rate)
+
+
+def decimated_run(*args, **options):
+    # The house start is moved in steps of 40 MCLK cycles until no port's frame arrives at
+    # the end of the clear that follows the first house event
+    for attempt in range(12):
+        try:
+            return decimated_attempt(*args, house_shift=348_000 * attempt, **options)
+        except RuntimeError as error:
+            if "end of its clear" not in str(error):
+                raise
+    raise RuntimeError(f"{args[0]}: every house start meets a frame at the end of a clear")
+
+
+def decimated_attempt(name, title, port_rates, house_rate, seed, compared, periods=None, counts=None,
+                      spacing=150_000, full_setup=False, house_shift=0):
+    scenario = Scenario(name, title)
+    start = 150_000_000 if full_setup else 80_000_000
+    start_ports(scenario, list(port_rates) + [house_rate], start, periods=periods, spacing=spacing)
+    house = scenario.vector.ports[HOUSE]
+    scenario.port(HOUSE, house_rate, house.start + house_shift, house.delay, period=house.period)
+    for source, value in (counts or {}).items():
+        scenario.vector.preset_count(source, value)
+    locked_setup(scenario, range(5), LOCKED, fields=range(12) if full_setup else [2, 3, 8, 9, 11])
+    check_setup_time(scenario, start)
+
+    # RUN once every decimated ring has been refilled after the clear at the first house event
+    house = scenario.port_timing(HOUSE)
+    ready = house.lrclk_rise(1) + max(refill_time(scenario, rate, port) for port, rate in enumerate(port_rates)
+                                      if scenario.decimation(port))
+    run = scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN, earliest=ready, run=True)
+    first = last_frame_after(scenario, run.time, 1)
+    last = first + compared + 2
+    tone_inputs(scenario, port_rates, last, seed)
+    scenario.finish(last)
+    return scenario
+
+
+def decimate_house96():
+    return decimated_run("decimate_house96", "decimation by 2 in both families: ports at 192, 176.4, 96 and "
+                         "88.2 kHz, house at 96 kHz", [192000, 176400, 96000, 88200], 96000, 1100, 24)
+
+
+def decimate_house48():
+    return decimated_run("decimate_house48", "decimation by 4 and by 2 in both families: ports at 192, 176.4, "
+                         "96 and 88.2 kHz, house at 48 kHz", [192000, 176400, 96000, 88200], 48000, 1200, 16)
+
+
+def workload_rate(house_rate):
+    # Ports 1,000 ppm fast and the house 1,000 ppm slow, so that the arrivals sweep the
+    # house frame, with the ports a quarter frame apart
+    periods = [ppm_period(192000, 1000)] * 4 + [ppm_period(house_rate, -1000)]
+    name = f"workload_dec{house_rate // 1000}"
+    return decimated_run(name, f"16 channels at 192 kHz decimated into a {house_rate / 1000:g} kHz house, "
+                         "contexts written locked, RUN after the rings are refilled",
+                         [192000] * 4, house_rate, 1300 + house_rate // 1000, 64, periods=periods,
+                         spacing=1_300_864, full_setup=True)
+
+
+def workload_dec96():
+    return workload_rate(96000)
+
+
+def workload_dec44():
+    return workload_rate(44100)
+
+
+def decimated_wrap():
+    # Counts preset so that every port's 16-bit count wraps during the compared frames
+    counts = {port: 65536 - 1600 - 200 * port for port in range(PORTS)}
+    counts[HOUSE] = 65536 - 400
+    return decimated_run("decimated_wrap", "ports at 192 kHz decimated by 4 into a 48 kHz house, word-clock "
+                         "counts preset to wrap during the run", [192000] * 4, 48000, 1400, 24, counts=counts)
+
+
+def reclass():
+    # Port 0 runs at 192 kHz announced as 96 kHz, so f = 0 into the 96 kHz house, until
+    # RATE_CLASS gives its own class. That makes f = 1, restarts its context and clears it.
+    scenario = Scenario("reclass", "RATE_CLASS of port 0 changed while running, from f = 0 to f = 1 "
+                        "in a 96 kHz house")
+    start = 80_000_000
+    rates = [192000, 96000, 88200, 96000]
+    start_ports(scenario, rates + [96000], start, spacing=300_000)
+    scenario.rate_codes[0] = RATE_CODE[96000]
+    locked_setup(scenario, range(5), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN, run=True)
+    check_setup_time(scenario, start)
+
+    # The restarted context is written locked again, for its new rate class
+    house = scenario.port_timing(HOUSE)
+    scenario.rate_codes[0] = RATE_CODE[192000]
+    change = scenario.rate_classes(earliest=house.lrclk_rise(20))
+    scenario.context(0, scenario.preset_period(0), LOCKED, fields=[2, 3, 8, 9, 11])
+    ready = scenario.timing().time_of(scenario.timing().write_stamp(change)) + refill_time(scenario, 192000, 0)
+    last = last_frame_after(scenario, ready, 12)
+    tone_inputs(scenario, rates, last, 1500)
+    scenario.finish(last)
+    return scenario
+
+
+def reclass_frames(chip, port):
+    # House events of the port's clear and of its refill
+    cleared = [count for count, cleared_port in chip.clears if cleared_port == port]
+    refilled = [count for count, refilled_port in chip.refills if refilled_port == port]
+    return cleared[-1], refilled[-1]
+
+
 SCENARIOS = {
     "workload": workload,
     "bwswitch": bwswitch,
@@ -649,6 +782,12 @@ SCENARIOS = {
     "mute": mute,
     "rxreset": rxreset,
     "context_ahead": context_ahead,
+    "decimate_house96": decimate_house96,
+    "decimate_house48": decimate_house48,
+    "workload_dec96": workload_dec96,
+    "workload_dec44": workload_dec44,
+    "decimated_wrap": decimated_wrap,
+    "reclass": reclass,
 }
 
 
@@ -661,7 +800,7 @@ def main():
     for name in args.names:
         scenario = SCENARIOS[name]()
         scenario.save(args.out)
-        figure = scenario.figure() if name == "workload" else None
+        figure = scenario.figure() if name.startswith("workload") else None
         enabled = sum(1 for out in scenario.vector.outs.values() if out.enable)
         note = f", FIGURE cycles {figure}" if figure is not None else ""
         print(f"{name}: {len(scenario.vector.outs)} frames, {enabled} enabled, "

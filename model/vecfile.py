@@ -130,7 +130,9 @@ def write_vector(path, vector, generator="model/gen_vectors.py"):
 
 def read_vector(path):
     vector = Vector()
-    for number, raw in enumerate(open(path), 1):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, raw in enumerate(lines, 1):
         line = raw.strip()
         if not line or line.startswith("#"):
             continue

@@ -53,7 +53,8 @@ class VectorFileTest(unittest.TestCase):
             ends = [asrc_model.clocking.Clocking(vector).spi_end(access) for access in vector.spi]
             for previous_end, access in zip(ends, vector.spi[1:]):
                 self.assertGreaterEqual(access.time - previous_end, 100_000, path.name)
-            self.assertLess(vector.end, 1_500_000_000)
+            # A decimated port waits up to 3.7 ms for its ring to refill after RATE_CLASS is set
+            self.assertLess(vector.end, 5_000_000_000)
             self.assertTrue(all(out.enable in range(16) for out in vector.outs.values()))
 
     def test_workload_figure(self):
