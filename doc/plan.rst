@@ -307,13 +307,52 @@ Alias and passband
 ------------------
 
 The ring of a decimated port runs at R_p / F, which across the two rate families is up to
-96 / 88.2 = 1.088 times the house rate. The prototype is only 90 dB down above 0.455 of
-the ring rate (-20 dB at 0.44). S2 must therefore stop every band that would fold between
-the house Nyquist frequency and 0.455 of the ring rate, which puts its stopband edge at
-0.56 of its output rate. S1 only has to stop the bands that fold into S2's pass and
-transition bands, from 0.72 of its output rate up.
+96 / 88.2 = 1.088 times the house rate. The prototype is 6 dB down at 0.43 of the ring
+rate, 20 dB at 0.44 and more than 100 dB from 0.455 up. A band that folds into the ring
+below 0.43 of its rate must therefore be stopped by the stages alone, and one that folds
+between 0.43 and 0.455 by the stages and the prototype together. The requirement is that
+a full-scale tone anywhere from 0.57 of the house rate to 0.45 of the port rate comes out
+at least 90 dB below full scale, and that a tone below 0.40 of the lower of the house and
+ring rates keeps its level at equal rates within 0.1 dB.
 
-HALFBAND_FIGURES
+For S2 that means 90 dB from 0.57 of its output rate, and between 0.545 and 0.57 only what
+the prototype leaves when the ring runs faster than the house. S1's images fold into S2's
+passband from 0.78 of S1's output rate up, and into S2's transition band and the
+prototype's stopband between 0.72 and 0.78. The coefficients above were designed against
+exactly this. S2 alone is 40 dB down at 0.545 of its output rate, 81 dB at 0.56 and at
+least 90.6 dB from 0.57 up to its input's Nyquist frequency. S1 alone is 56 dB down at
+0.72 of its output rate and at least 105 dB from 0.78 up. Both stay within 0.0003 dB of
+unity up to 0.40 of the ring rate. Note that these figures hold for the prototype of this
+specification, and a table loaded over SPI with a wider transition band lets more
+through.
+
+The twelve decimated pairs of rates give the following, with the stages and the kernel
+run bit for bit at the positions of a locked loop. The worst alias is the level of the
+whole output for a full-scale tone at the frequency shown, and the passband deviation
+compares a half-scale tone with the same tone at equal rates.
+
+==========  ===========  =  ================  ========  =============  ========
+Port (kHz)  House (kHz)  F  Worst alias (dB)  At (kHz)  Passband (dB)  At (kHz)
+==========  ===========  =  ================  ========  =============  ========
+88.2        44.1         2  92.04             34.17     -0.0002        9.94
+88.2        48           2  92.05             34.17     -0.0017        17.22
+96          44.1         2  92.05             37.19     -0.0002        10.58
+96          48           2  92.04             37.19     -0.0002        10.81
+176.4       44.1         4  92.12             26.76     -0.0002        9.94
+176.4       48           4  92.16             27.58     -0.0017        17.22
+176.4       88.2         2  92.04             68.33     -0.0002        19.86
+176.4       96           2  92.05             68.33     -0.0017        34.44
+192         44.1         4  92.12             29.13     -0.0002        10.58
+192         48           4  92.12             29.13     -0.0002        10.81
+192         88.2         2  92.05             74.37     -0.0002        21.17
+192         96           2  92.04             74.37     -0.0002        21.64
+==========  ===========  =  ================  ========  =============  ========
+
+The figures are printed (``FIGURE alias``) by ``AliasTest`` of the model tests
+(``tests/model/test_decimation.py``), which fails below 90 dB or beyond 0.1 dB. The worst
+alias of every pair lies between 92.0 and 92.2 dB, because S2's weights spread the margin
+evenly. The same test shows that a plain equiripple S2 with its stopband from 0.57 of its
+output rate gives only 79.8 dB (96 kHz into 44.1 kHz, at 26.85 kHz).
 
 Sample bank regions
 -------------------
@@ -464,7 +503,40 @@ decimated port are inputs of its first stage like any other.
 Latency
 -------
 
-HALFBAND_LATENCY
+The kernel centre trails the decimated count by 66 ring samples, as in release 1.0, and
+a ring sample carries the input from D port samples before its newest input, the centre
+of its stages: D = 43 at f = 1 (S2's centre) and D = 2 x 43 + 11 = 97 at f = 2. An input
+therefore leaves the chip
+
+.. code-block:: text
+
+   latency = (66 F + D) / R_p + 1 / R_h
+
+after its word-clock edge, where the last term is the output frame that carries a house
+event's result. Release 1.0 converted the same port with 66 / R_p + 1 / R_h. For the twelve
+decimated pairs:
+
+==========  ===========  =  ============  ================
+Port (kHz)  House (kHz)  F  Latency (ms)  Release 1.0 (ms)
+==========  ===========  =  ============  ================
+88.2        44.1         2  2.007         0.771
+88.2        48           2  2.005         0.769
+96          44.1         2  1.846         0.710
+96          48           2  1.844         0.708
+176.4       44.1         4  2.069         0.397
+176.4       48           4  2.067         0.395
+176.4       88.2         2  1.003         0.385
+176.4       96           2  1.002         0.385
+192         44.1         4  1.903         0.366
+192         48           4  1.901         0.365
+192         88.2         2  0.923         0.355
+192         96           2  0.922         0.354
+==========  ===========  =  ============  ================
+
+The figures are the formula's. ``LatencyTest`` of the model tests measures the middle of
+a step through the stages and the kernel at the positions of a locked loop and prints it
+(``FIGURE latency``) for both paths. It agrees with the formula within a quarter of an
+input sample, or 0.002 ms. Ports with f = 0 keep their release 1.0 latency.
 
 Loop filter
 ===========
