@@ -4,7 +4,9 @@
 // tap always fall in different bank pairs. Each tap's prototype point is mirrored into the
 // stored half, the entry's coefficient and slope are read from one bank, the slope is scaled
 // by the fraction and added, and the sum is rounded to 24 bits and broadcast to the lanes.
-// SPI reads and writes of whole entries use the same address path while the engine is idle.
+// Half-band taps bypass the banks, and their fixed coefficient enters the broadcast register
+// in the cycle an interpolated one would. SPI reads and writes of whole entries use the same
+// address path while the engine is idle.
 module asrc_coef
   import asrc_pkg::*;
 (
@@ -17,6 +19,11 @@ module asrc_coef
   input  logic [6:0]                  tap_index,
   input  logic [PHASE_BITS-1:0]       tap_phase,
   input  logic [FRACTION_BITS-1:0]    tap_fraction,
+
+  // Half-band tap or bubble, numbered in pass order
+  input  logic                        halfband_valid,
+  input  logic                        halfband_stage,
+  input  logic                        halfband_zero,
 
   // Entry access
   input  logic                        access_valid,
@@ -44,6 +51,19 @@ module asrc_coef
   endfunction
 
   localparam logic [W-1:0] ROW_CONSTANT = row_constant();
+
+  // Half-band coefficient of pass tap k: even taps newest first, then the centre
+  function automatic logic [COEF_BITS-1:0] halfband_coefficient(input logic stage,
+                                                               input logic [STAGE_TAP_BITS-1:0] k);
+    if (!stage) begin
+      if (k >= STAGE_TAP_BITS'(S1_TAPS - 1)) return HALFBAND_CENTRE;
+      if (k < STAGE_TAP_BITS'(S1_SIDE)) return S1_COEFFICIENTS[S1_SIDE - 1 - int'(k)];
+      return S1_COEFFICIENTS[int'(k) - S1_SIDE];
+    end
+    if (k >= STAGE_TAP_BITS'(S2_TAPS - 1)) return HALFBAND_CENTRE;
+    if (k < STAGE_TAP_BITS'(S2_SIDE)) return S2_COEFFICIENTS[S2_SIDE - 1 - int'(k)];
+    return S2_COEFFICIENTS[int'(k) - S2_SIDE];
+  endfunction
 
   // Mirror into the stored half
   // Points from 2048 up read entry 4094 - n with fraction 1 - f, or 4095 - n when f is 0.
@@ -109,6 +129,26 @@ module asrc_coef
     bank_pipe     <= {bank_pipe[1:0], bank};
     beyond_pipe   <= {beyond_pipe[1:0], beyond & ~access_valid};
     fraction_pipe <= {fraction_pipe[2:0], fraction};
+  end
+
+  // Half-band pipeline
+  logic [3:0]                         halfband_pipe;
+  logic [3:0]                         stage_pipe;
+  logic [3:0]                         zero_pipe;
+  logic [3:0][STAGE_TAP_BITS-1:0]     pass_tap_pipe;
+  logic                               halfband_q;
+  logic [COEF_BITS-1:0]               halfband_value_q;
+
+  always_ff @(posedge gclk) begin
+    halfband_pipe <= {halfband_pipe[2:0], halfband_valid};
+    stage_pipe    <= {stage_pipe[2:0], halfband_stage};
+    zero_pipe     <= {zero_pipe[2:0], halfband_zero};
+    pass_tap_pipe <= {pass_tap_pipe[2:0], tap_index[STAGE_TAP_BITS-1:0]};
+  end
+
+  always_ff @(posedge gclk) begin
+    halfband_q       <= halfband_pipe[3];
+    halfband_value_q <= zero_pipe[3] ? '0 : halfband_coefficient(stage_pipe[3], pass_tap_pipe[3]);
   end
 
   // Coefficient banks
@@ -233,7 +273,7 @@ module asrc_coef
   end
 
   always_ff @(posedge gclk) begin
-    coefficient <= saturated;
+    coefficient <= halfband_q ? halfband_value_q : saturated;
   end
 
 endmodule

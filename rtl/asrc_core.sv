@@ -61,6 +61,8 @@ module asrc_core
   logic [2:0][21:0]              gain_acq;
   logic [2:0][21:0]              gain_trk;
   logic [CONTEXTS-1:0][1:0]      rate_class;
+  logic [PORTS-1:0][1:0]         factor;
+  logic [PORTS-1:0]              factor_restart;
 
   // Domain resets
   logic                 mclk_rst_n;
@@ -110,7 +112,7 @@ module asrc_core
   logic [3:0]                       ctx_rd_field;
   logic [31:0]                      ctx_rd_data;
   logic                             frame_start;
-  logic [PORTS-1:0][RING_BITS-1:0]  pos_int;
+  logic [PORTS-1:0][POS_INT_BITS-1:0] pos_int;
   logic [PORTS-1:0][POS_FRAC_BITS-1:0] pos_frac;
   logic [PORTS-1:0]                 port_en;
   logic [PORTS-1:0][31:0]           ratio;
@@ -133,6 +135,8 @@ module asrc_core
     .gain_acq     (gain_acq),
     .gain_trk     (gain_trk),
     .rate_class   (rate_class),
+    .factor       (factor),
+    .restart      (factor_restart),
     .ctx_enable   (ctx_enable),
     .rx_reset     (rx_reset),
     .run          (run),
@@ -187,6 +191,9 @@ module asrc_core
   logic [6:0]                         tap_index;
   logic [PHASE_BITS-1:0]              tap_phase;
   logic [FRACTION_BITS-1:0]           tap_fraction;
+  logic                               halfband_valid;
+  logic                               halfband_stage;
+  logic                               halfband_zero;
   logic                               access_valid;
   logic                               access_write;
   logic [COEF_INDEX_BITS-1:0]         access_entry;
@@ -195,6 +202,7 @@ module asrc_core
   logic                               sample_enable;
   logic                               sample_write;
   logic                               sample_clear;
+  logic                               sample_result;
   logic [SRAM_ADDR_BITS-1:0]          sample_addr;
   logic                               sample_half;
   logic [CHANNELS-1:0][SAMPLE_BITS-1:0] sample_wdata;
@@ -211,11 +219,14 @@ module asrc_core
   asrc_sched u_sched (
     .clk               (mclk),
     .rst_n             (engine_rst_n),
+    .chip_rst_n        (mclk_rst_n),
     .test_enable       (scan_en),
     .frame_start       (frame_start),
+    .house_event       (pd_event[HOUSE]),
     .pos_int           (pos_int),
     .pos_frac          (pos_frac),
     .port_en           (port_en),
+    .factor            (factor),
     .run               (run),
     .rx_valid          (rx_valid),
     .rx_data           (rx_data),
@@ -237,6 +248,9 @@ module asrc_core
     .tap_index         (tap_index),
     .tap_phase         (tap_phase),
     .tap_fraction      (tap_fraction),
+    .halfband_valid    (halfband_valid),
+    .halfband_stage    (halfband_stage),
+    .halfband_zero     (halfband_zero),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_entry      (access_entry),
@@ -245,6 +259,7 @@ module asrc_core
     .sample_enable     (sample_enable),
     .sample_write      (sample_write),
     .sample_clear      (sample_clear),
+    .sample_result     (sample_result),
     .sample_addr       (sample_addr),
     .sample_half       (sample_half),
     .sample_wdata      (sample_wdata),
@@ -262,19 +277,22 @@ module asrc_core
   asrc_clock_gate u_gate_coef (.clk(mclk), .enable(coef_clock_enable), .test_enable(scan_en), .gclk(coef_gclk));
 
   asrc_coef u_coef (
-    .clk          (mclk),
-    .gclk         (coef_gclk),
-    .rst_n        (engine_rst_n),
-    .tap_valid    (tap_valid),
-    .tap_index    (tap_index),
-    .tap_phase    (tap_phase),
-    .tap_fraction (tap_fraction),
-    .access_valid (access_valid),
-    .access_write (access_write),
-    .access_entry (access_entry),
-    .access_wdata (access_wdata),
-    .access_rdata (access_rdata),
-    .coefficient  (coefficient)
+    .clk            (mclk),
+    .gclk           (coef_gclk),
+    .rst_n          (engine_rst_n),
+    .tap_valid      (tap_valid),
+    .tap_index      (tap_index),
+    .tap_phase      (tap_phase),
+    .tap_fraction   (tap_fraction),
+    .halfband_valid (halfband_valid),
+    .halfband_stage (halfband_stage),
+    .halfband_zero  (halfband_zero),
+    .access_valid   (access_valid),
+    .access_write   (access_write),
+    .access_entry   (access_entry),
+    .access_wdata   (access_wdata),
+    .access_rdata   (access_rdata),
+    .coefficient    (coefficient)
   );
 
   // Lane l holds channel l of every port
@@ -293,6 +311,7 @@ module asrc_core
       .sample_addr   (sample_addr),
       .sample_half   (sample_half),
       .sample_wdata  (sample_wdata[l]),
+      .sample_result (sample_result),
       .tap_half      (lane_tap_half),
       .tap_first     (lane_tap_first),
       .tap_last      (lane_tap_last),
@@ -359,55 +378,57 @@ module asrc_core
   );
 
   asrc_regs u_regs (
-    .clk          (mclk),
-    .rst_n        (mclk_rst_n),
-    .wr_valid     (wr_valid),
-    .wr_addr      (wr_addr),
-    .wr_data      (wr_data),
-    .rd_valid     (rd_valid),
-    .rd_addr      (rd_addr),
-    .rd_done      (rd_done),
-    .rd_data      (rd_data),
-    .run          (run),
-    .soft_mute    (soft_mute),
-    .rx_reset     (rx_reset),
-    .tx_reset     (tx_reset),
-    .engine_reset (engine_reset),
-    .ctx_enable   (ctx_enable),
-    .lock_thr     (lock_thr),
-    .unlock_thr   (unlock_thr),
-    .enable_count (enable_count),
-    .switch_count (switch_count),
-    .gain_acq     (gain_acq),
-    .gain_trk     (gain_trk),
-    .rate_class   (rate_class),
-    .ctx_wr_valid (ctx_wr_valid),
-    .ctx_wr_ready (ctx_wr_ready),
-    .ctx_wr_sel   (ctx_wr_sel),
-    .ctx_wr_field (ctx_wr_field),
-    .ctx_wr_data  (ctx_wr_data),
-    .ctx_rd_sel   (ctx_rd_sel),
-    .ctx_rd_field (ctx_rd_field),
-    .ctx_rd_data  (ctx_rd_data),
-    .ctx_running  (ctx_running),
-    .ctx_enabled  (ctx_enabled),
-    .ctx_track    (ctx_track),
-    .mute_sync    (mute_sync),
-    .clearing     (clearing),
-    .overrun      (overrun),
-    .dropped      (dropped),
-    .timebase     (timebase),
-    .ratio        (ratio),
-    .frame_start  (frame_start),
-    .pos_int      (pos_int),
-    .pos_frac     (pos_frac),
-    .coef_req     (coef_req),
-    .coef_write   (coef_write),
-    .coef_addr    (coef_addr),
-    .coef_wdata   (coef_wdata),
-    .coef_ack     (coef_ack),
-    .coef_rdata   (coef_rdata),
-    .irq          (spi_irq)
+    .clk            (mclk),
+    .rst_n          (mclk_rst_n),
+    .wr_valid       (wr_valid),
+    .wr_addr        (wr_addr),
+    .wr_data        (wr_data),
+    .rd_valid       (rd_valid),
+    .rd_addr        (rd_addr),
+    .rd_done        (rd_done),
+    .rd_data        (rd_data),
+    .run            (run),
+    .soft_mute      (soft_mute),
+    .rx_reset       (rx_reset),
+    .tx_reset       (tx_reset),
+    .engine_reset   (engine_reset),
+    .ctx_enable     (ctx_enable),
+    .lock_thr       (lock_thr),
+    .unlock_thr     (unlock_thr),
+    .enable_count   (enable_count),
+    .switch_count   (switch_count),
+    .gain_acq       (gain_acq),
+    .gain_trk       (gain_trk),
+    .rate_class     (rate_class),
+    .factor         (factor),
+    .factor_restart (factor_restart),
+    .ctx_wr_valid   (ctx_wr_valid),
+    .ctx_wr_ready   (ctx_wr_ready),
+    .ctx_wr_sel     (ctx_wr_sel),
+    .ctx_wr_field   (ctx_wr_field),
+    .ctx_wr_data    (ctx_wr_data),
+    .ctx_rd_sel     (ctx_rd_sel),
+    .ctx_rd_field   (ctx_rd_field),
+    .ctx_rd_data    (ctx_rd_data),
+    .ctx_running    (ctx_running),
+    .ctx_enabled    (ctx_enabled),
+    .ctx_track      (ctx_track),
+    .mute_sync      (mute_sync),
+    .clearing       (clearing),
+    .overrun        (overrun),
+    .dropped        (dropped),
+    .timebase       (timebase),
+    .ratio          (ratio),
+    .frame_start    (frame_start),
+    .pos_int        (pos_int),
+    .pos_frac       (pos_frac),
+    .coef_req       (coef_req),
+    .coef_write     (coef_write),
+    .coef_addr      (coef_addr),
+    .coef_wdata     (coef_wdata),
+    .coef_ack       (coef_ack),
+    .coef_rdata     (coef_rdata),
+    .irq            (spi_irq)
   );
 
 endmodule

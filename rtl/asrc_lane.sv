@@ -3,8 +3,8 @@
 // A lane holds channel l of every port in its own sample bank and multiplies each tap's
 // sample by the broadcast coefficient. A bank word carries an even and odd sample pair and
 // the bank output holds between reads, so a word serves two taps and the bank is free for
-// writes in between. The product is a radix-4 Booth array reduced to a sum and carry pair,
-// and the accumulator adds both in one cycle.
+// writes in between, among them the lane's own half-band results. The product is a radix-4
+// Booth array reduced to a sum and carry pair, and the accumulator adds both in one cycle.
 module asrc_lane
   import asrc_pkg::*;
 (
@@ -19,6 +19,7 @@ module asrc_lane
   input  logic [SRAM_ADDR_BITS-1:0]  sample_addr,
   input  logic                       sample_half,
   input  logic [SAMPLE_BITS-1:0]     sample_wdata,
+  input  logic                       sample_result,
 
   // Tap control, in step with the bank command
   input  logic                       tap_half,
@@ -68,7 +69,7 @@ module asrc_lane
     clear_q <= sample_clear;
     half_q  <= sample_half;
     addr_q  <= sample_addr;
-    wdata_q <= sample_wdata;
+    wdata_q <= sample_result ? result : sample_wdata;
   end
 
   // Sample bank

@@ -25,6 +25,8 @@ module asrc_loop
   input  logic [2:0][21:0]        gain_acq,
   input  logic [2:0][21:0]        gain_trk,
   input  logic [4:0][1:0]         rate_class,
+  input  logic [3:0][1:0]         factor,
+  input  logic [3:0]              restart,
   input  logic [4:0]              ctx_enable,
   input  logic [3:0]              rx_reset,
   input  logic                    run,
@@ -39,7 +41,7 @@ module asrc_loop
   input  logic [3:0]              ctx_rd_field,
   output logic [31:0]             ctx_rd_data,
   output logic                    frame_start,
-  output logic [3:0][7:0]         pos_int,
+  output logic [3:0][15:0]        pos_int,
   output logic [3:0][20:0]        pos_frac,
   output logic [3:0]              port_en,
   output logic [3:0][31:0]        ratio,
@@ -66,6 +68,17 @@ module asrc_loop
       return value[ERROR_BITS-1:0];
     return value[T_BITS-1] ? {1'b1, {(ERROR_BITS-1){1'b0}}} : {1'b0, {(ERROR_BITS-1){1'b1}}};
   endfunction
+
+  // A decimated port counts its samples after decimation, so its count steps by R >> f
+  logic [CONTEXTS-1:0][1:0] context_factor;
+  logic [CONTEXTS-1:0][1:0] count_shift;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_factor[c] = (c < PORTS) ? factor[c % PORTS] : 2'd0;
+      count_shift[c]    = rate_shift(rate_class[c]) - context_factor[c];
+    end
+  end
 
   function automatic logic [CONTEXTS-1:0] one_hot(input logic [2:0] index);
     return (index >= 3'(HOUSE)) ? CONTEXTS'(1) << HOUSE : CONTEXTS'(1) << index;
@@ -600,11 +613,11 @@ module asrc_loop
       frame_start <= 1'b0;
     end else begin
       if (tag_kind[2] == RESULT_POSITION) begin
-        pos_int[result_port]  <= state_n[result_port][7:0] - 8'd66 + product[51:44];
+        pos_int[result_port]  <= state_n[result_port] - 16'd66 + product[59:44];
         pos_frac[result_port] <= product[43:23];
       end
       if (tag_kind[2] == RESULT_RATIO)
-        ratio[result_port] <= product[6'd20 + 6'(house_shift) +: 32];
+        ratio[result_port] <= product[6'd20 + 6'(house_shift) - 6'(factor[result_port]) +: 32];
       frame_start <= result_last;
       if (result_last) begin
         for (int p = 0; p < PORTS; p++)
@@ -688,7 +701,7 @@ module asrc_loop
 
   assign back_bad   = state_bad[back_ctx];
   assign back_good  = state_good[back_ctx];
-  assign back_shift = rate_shift(rate_class[back_ctx]);
+  assign back_shift = count_shift[back_ctx];
 
   always_comb begin
     bad_next         = back_unlocked ? {1'b0, back_bad} + 4'd1 : 4'd0;
@@ -776,6 +789,17 @@ module asrc_loop
   assign start_write   = front_state == FRONT_START;
   assign start_running = start_preset || start_measured;
 
+  // Rate class restarts wait for the same point between events
+  logic [CONTEXTS-1:0] restart_pending;
+  logic [CONTEXTS-1:0] restart_apply;
+
+  assign restart_apply = restart_pending & {CONTEXTS{ctx_wr_ready}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) restart_pending <= '0;
+    else        restart_pending <= (restart_pending & ~restart_apply) | CONTEXTS'(restart);
+  end
+
   logic [T_BITS-1:0]     t_bus;
   logic [P_BITS-1:0]     p_bus;
   logic [D_BITS-1:0]     d_bus;
@@ -800,7 +824,8 @@ module asrc_loop
       t_bus  = start_write ? {event_time, 24'b0} : back_result[T_BITS-1:0];
       p_bus  = start_write ? {start_interval, 48'b0} : back_result;
       d_bus  = start_write ? '0 : back_result[D_BITS-1:0];
-      n_bus  = start_write ? event_count : back_n + (COUNT_BITS'(1) << back_shift);
+      n_bus  = start_write ? event_count >> context_factor[front_ctx]
+                           : back_n + (COUNT_BITS'(1) << back_shift);
       q_bus  = start_write ? state_qn[front_ctx] : back_qn;
       qn_bus = quotient;
     end
@@ -919,11 +944,12 @@ module asrc_loop
           state_phase[c] <= start_running ? RUNNING : 2'd1;
           if (start_running) begin
             div_pending[c] <= 1'b1;
-            div_shift[c]   <= rate_shift(rate_class[c]);
+            div_shift[c]   <= count_shift[c];
           end
         end
 
         if ((tick_apply && tick_apply_ctx == 3'(c) && tick_apply_bad >= 4'd4)
+            || restart_apply[c]
             || (restart_far && front_ctx == 3'(c))
             || (back_hit[c] && back_stage[3] && back_restart)) begin
           state_phase[c]  <= 2'd0;

@@ -32,5 +32,31 @@ package asrc_pkg;
   localparam int PHASE_BITS = 5;
   localparam int FRACTION_BITS = 16;
   localparam int POS_FRAC_BITS = PHASE_BITS + FRACTION_BITS;
+  localparam int POS_INT_BITS = COUNT_BITS;
+
+  // Half-band stages S1 (23 taps) and S2 (87 taps)
+  // Side coefficients at distances 1, 3, 5, ... from the centre, whose own value is 2^21.
+  localparam int S1_SIDE = 6;
+  localparam int S2_SIDE = 22;
+  localparam int S1_TAPS = 2 * S1_SIDE + 1;
+  localparam int S2_TAPS = 2 * S2_SIDE + 1;
+  localparam int STAGE_TAP_BITS = 6;
+
+  localparam logic signed [COEF_BITS-1:0] HALFBAND_CENTRE = 24'sd2097152;
+
+  localparam logic signed [COEF_BITS-1:0] S1_COEFFICIENTS [S1_SIDE] = '{
+    24'sd1293238, -24'sd333048, 24'sd117085, -24'sd35519, 24'sd7701, -24'sd881
+  };
+
+  localparam logic signed [COEF_BITS-1:0] S2_COEFFICIENTS [S2_SIDE] = '{
+    24'sd1332415, -24'sd437058, 24'sd253924, -24'sd172773, 24'sd125902, -24'sd94876,
+    24'sd72661, -24'sd55962, 24'sd43061, -24'sd32927, 24'sd24930, -24'sd18612,
+    24'sd13666, -24'sd9822, 24'sd6893, -24'sd4690, 24'sd3087, -24'sd1938,
+    24'sd1157, -24'sd635, 24'sd319, -24'sd146
+  };
+
+  // Most outputs of a stage in one house frame
+  localparam int S1_OUTPUTS = 3;
+  localparam int S2_OUTPUTS = 2;
 
 endpackage

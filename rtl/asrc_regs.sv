@@ -32,6 +32,8 @@ module asrc_regs
   output logic [2:0][21:0]               gain_acq,
   output logic [2:0][21:0]               gain_trk,
   output logic [CONTEXTS-1:0][1:0]       rate_class,
+  output logic [PORTS-1:0][1:0]          factor,
+  output logic [PORTS-1:0]               factor_restart,
 
   output logic                           ctx_wr_valid,
   input  logic                           ctx_wr_ready,
@@ -52,7 +54,7 @@ module asrc_regs
   input  logic [31:0]                    timebase,
   input  logic [PORTS-1:0][31:0]         ratio,
   input  logic                           frame_start,
-  input  logic [PORTS-1:0][7:0]          pos_int,
+  input  logic [PORTS-1:0][15:0]         pos_int,
   input  logic [PORTS-1:0][20:0]         pos_frac,
 
   output logic                           coef_req,
@@ -191,6 +193,35 @@ module asrc_regs
     end
   end
 
+  // Decimation factors
+  // f = r_p - r_h when the port's class is above the house's, with code 3 taken as class 2.
+  // A write that changes a port's f restarts its loop context.
+  function automatic logic [PORTS-1:0][1:0] factors(input logic [CONTEXTS-1:0][1:0] classes);
+    logic [1:0] house;
+    logic [1:0] port;
+    house = (classes[HOUSE] == 2'd3) ? 2'd2 : classes[HOUSE];
+    for (int p = 0; p < PORTS; p++) begin
+      port       = (classes[p] == 2'd3) ? 2'd2 : classes[p];
+      factors[p] = (port > house) ? port - house : 2'd0;
+    end
+  endfunction
+
+  logic [PORTS-1:0][1:0] written_factor;
+
+  assign factor         = factors(rate_class);
+  assign written_factor = factors(write_word[2*CONTEXTS-1:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_restart <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        factor_restart[p] <= write_go && write_addr == ADDR_RATE_CLASS
+                             && written_factor[p] != factor[p];
+      end
+    end
+  end
+
   // Context writes
   // The request is held until the loop takes it, which it does between events.
   assign ctx_wr_sel   = write_addr[6:4] - 3'd3;
@@ -314,7 +345,7 @@ module asrc_regs
       position <= '0;
     end else if (frame_start) begin
       for (int p = 0; p < PORTS; p++) begin
-        position[p] <= {pos_int[p], pos_frac[p]};
+        position[p] <= {pos_int[p][7:0], pos_frac[p]};
       end
     end
   end
