@@ -104,14 +104,16 @@ registers and their fields are in the interface document (Registers).
    8.6 ms at 20 MHz with the minimum 100 ns between transfers. The table can be read
    back through ``COEF_HI`` and ``COEF_LO`` for a check.
 4. Set each context's rate class in ``RATE_CLASS`` (0x12). For example 0x2AA puts all
-   five contexts, the four ports and the house, at R = 4 (176.4 or 192 kHz).
+   five contexts, the four ports and the house, at R = 4 (176.4 or 192 kHz). A port
+   above the house's class is decimated, and its outputs stay zero until its history
+   has filled after this write (Conversion delay below).
 5. Either let the contexts acquire, or write them locked. After reset every
    ``CTX_ENABLE`` bit is 1 and every context starts from its first two update events.
    Outputs are enabled after 64 good updates (1.3 ms at 48 kHz), and ``lock[p]`` rises
    with the switch to 2 Hz 4,096 updates later (85 ms at 48 kHz). To start locked
    instead, clear the context's ``CTX_ENABLE`` bit, write its fields 0 to 11 with
    ``preset``, ``enable`` and ``track`` set in ``STATE`` (0x00070000), and set the bit
-   again. A port's outputs stay zero until the house context is running and enabled as
+   again. A decimated port's quotients are those of R / F samples per update. A port's outputs stay zero until the house context is running and enabled as
    well.
 6. Write ``CONTROL`` = 0x00001F01, which sets ``RUN`` with every context enabled (SPI
    bytes 0x01, 0x00, 0x00, 0x1F, 0x01). Output frame f then carries the result of house
@@ -123,6 +125,36 @@ harm. The SPI master must also keep to the rules that the constraints rely on. S
 low when ``spi_cs_n`` falls, ``spi_cs_n`` falls at least 10 ns before the next SCK
 rising edge, and no SCK falling edge comes within 35 ns of the fall. The testbench
 asserts these on every transfer.
+
+Conversion delay
+================
+
+A port at or below the house's rate class is converted with a delay of 66 input samples
+plus one house frame, as in release 1.0. A decimated port adds the delay of its half-band
+stages and keeps 66 samples after decimation, so the delay from an input's word clock
+edge to the output frame that carries it is:
+
+==========  ===========  ====  =============  ================
+Port (kHz)  House (kHz)  F     Delay (ms)     Release 1.0 (ms)
+==========  ===========  ====  =============  ================
+88.2        44.1         2     2.007          0.771
+88.2        48           2     2.005          0.769
+96          44.1         2     1.846          0.710
+96          48           2     1.844          0.708
+176.4       44.1         4     2.069          0.397
+176.4       48           4     2.067          0.395
+176.4       88.2         2     1.003          0.385
+176.4       96           2     1.002          0.385
+192         44.1         4     1.903          0.366
+192         48           4     1.901          0.365
+192         88.2         2     0.923          0.355
+192         96           2     0.922          0.354
+==========  ===========  ====  =============  ================
+
+The model's ``LatencyTest`` measures every row within 0.002 ms. After a change of F,
+including the first ``RATE_CLASS`` write after power-up, a decimated port's outputs
+also wait for its history: 162 samples after decimation at F = 2 and 134 at F = 4
+(1.7 ms for a 192 kHz port in a 96 kHz house, 2.8 ms in a 48 kHz house).
 
 Board timing
 ============

@@ -679,15 +679,13 @@ def decimated_run(*args, **options):
     raise RuntimeError(f"{args[0]}: every house start meets a frame at the end of a clear")
 
 
-def decimated_attempt(name, title, port_rates, house_rate, seed, compared, periods=None, counts=None,
+def decimated_attempt(name, title, port_rates, house_rate, seed, compared, periods=None, wrap=False,
                       spacing=150_000, full_setup=False, house_shift=0):
     scenario = Scenario(name, title)
     start = 150_000_000 if full_setup else 80_000_000
     start_ports(scenario, list(port_rates) + [house_rate], start, periods=periods, spacing=spacing)
     house = scenario.vector.ports[HOUSE]
     scenario.port(HOUSE, house_rate, house.start + house_shift, house.delay, period=house.period)
-    for source, value in (counts or {}).items():
-        scenario.vector.preset_count(source, value)
     locked_setup(scenario, range(5), LOCKED, fields=range(12) if full_setup else [2, 3, 8, 9, 11])
     check_setup_time(scenario, start)
 
@@ -698,6 +696,8 @@ def decimated_attempt(name, title, port_rates, house_rate, seed, compared, perio
     run = scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN, earliest=ready, run=True)
     first = last_frame_after(scenario, run.time, 1)
     last = first + compared + 2
+    if wrap:
+        preset_wrap(scenario, house.lrclk_rise((first + last) // 2))
     tone_inputs(scenario, port_rates, last, seed)
     scenario.finish(last)
     return scenario
@@ -732,12 +732,18 @@ def workload_dec44():
     return workload_rate(44100)
 
 
+def preset_wrap(scenario, middle):
+    # Port counts preset so that each wraps near the middle of the compared frames, port p
+    # 8 p frames after port 0
+    for port in range(PORTS):
+        frames = len(frames_until(scenario.port_timing(port), middle))
+        scenario.vector.preset_count(port, (65536 - frames + 8 * port) // 4 * 4)
+
+
 def decimated_wrap():
-    # Counts preset so that every port's 16-bit count wraps during the compared frames
-    counts = {port: 65536 - 1600 - 200 * port for port in range(PORTS)}
-    counts[HOUSE] = 65536 - 400
     return decimated_run("decimated_wrap", "ports at 192 kHz decimated by 4 into a 48 kHz house, word-clock "
-                         "counts preset to wrap during the run", [192000] * 4, 48000, 1400, 24, counts=counts)
+                         "counts preset to wrap during the compared frames", [192000] * 4, 48000, 1400, 24,
+                         wrap=True)
 
 
 def reclass():
