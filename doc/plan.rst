@@ -378,9 +378,9 @@ sample with index k' is read from slot
 
 .. code-block:: text
 
-   slot(k') = (S - ((N - k') mod 2^16)) mod size
+   slot(k') = (S - ((N - k') mod 2^w)) mod size
 
-which is defined only while ``(N - k') mod 2^16`` is below the size. Indices come from the
+which is defined only while ``(N - k') mod 2^w`` is below the size. Indices come from the
 word-clock count. A received frame has index k, its count as in release 1.0. An S1
 output with newest input x[i] has index i >> 1 in S2's index space, and an S2 output
 has index i >> 1 in the ring's space. So the ring's index of the sample whose newest
@@ -389,6 +389,16 @@ input is x[k] is k >> f, and that is the loop filter's decimated count modulo 2^
 modulo a size that is not a power of two would jump when the 16-bit count wraps (review
 case D2). The indices need no reseeding at a restart or a receiver reset, because the
 count itself is the index.
+
+Each halving drops one index bit, so a region keeps N and takes every index difference
+modulo 2^w with its own width w:
+
+=====  ============  ============  ============
+f      Ring          S2 region     S1 region
+=====  ============  ============  ============
+1      15            16
+2      14            15            16
+=====  ============  ============  ============
 
 Sizes
 -----
@@ -418,24 +428,36 @@ that is d up to 6 at f = 2 and up to 34 at f = 1. In lock d lies between 0 and 3
 the kernel's newest sample trails the decimated count by about 2 and the newest ring
 sample trails it by less than 1 plus one batch. A port whose d is out of range, whose ring
 is still ``fresh``, or whose ring has not been refilled since a per-port clear gives zero
-words in that frame.
+words in that frame. Its kernel pass then issues no taps and takes one cycle, like every
+port's pass in a frame without ``RUN``.
 
 Passes
 ------
 
 Stage s of port p keeps the even index ``P`` of the newest input of its next output. At
 a house event the outputs due are those with newest input index i even and
-``(N_in - i) mod 2^16 < 2^15`` for i from ``P`` on, where ``N_in`` is the newest index of
-the stage's input region. If more than U are due, only the newest U are computed (i runs
-from ``(N_in & ~1) - 2 (U - 1)``), so a fault that piles up inputs costs a gap instead of
-a late frame. After the passes ``P`` is the newest computed i plus 2. The first write into
-a ``fresh`` input region sets ``P`` to its index rounded up to even.
+``(N_in - i) mod 2^w < 2^(w - 1)`` for i from ``P`` on, where ``N_in`` is the newest index
+of the stage's input region and w its width. If more than U are due, only the newest U
+are computed (i runs from ``(N_in & ~1) - 2 (U - 1)``), so a fault that piles up inputs
+costs a gap instead of a late frame. After the passes ``P`` is the newest computed i plus
+2. The first write into a ``fresh`` input region sets ``P`` to its index rounded up to
+even, and a region that is still ``fresh`` has no output due.
+
+The first stage of a port (S1 at f = 2, S2 at f = 1) takes ``S``, ``N`` and ``fresh`` of
+its input region as they stand once the waiting frames are written (step 2 below), and
+its passes read through that copy. Frames that arrive later are written during the passes
+into slots that no pass reads, and count at the next house event. S2 at f = 2 reads its
+region after the last S1 result is written.
 
 A pass reads its nonzero taps newest first, then the centre tap, one tap per cycle, and
 the interpolator puts the stage's coefficient into its broadcast register in place of an
 interpolated one, so the coefficient path stays 9 stages long. Each lane rounds and
 saturates its result as above and writes it into its own bank, at the next slot of the
-stage's output region, in a cycle in which the engine reads no sample word.
+stage's output region, in a cycle in which the engine reads no sample word. The result
+reaches the lane's result register at edge 11 of the pass's last tap, so the engine issues
+its write 8 cycles after that tap, and that cycle issues no tap. The broadcast
+coefficient is zero in every cycle of a pass that issues no tap, which leaves the
+accumulators as they are.
 
 Schedule
 --------
@@ -444,34 +466,43 @@ At each house event the engine
 
 #. takes the positions, the factors F and the enables, as in release 1.0;
 #. writes every waiting received frame into the banks, so that an input counts as
-   arrived only once it is written;
+   arrived only once it is written, and copies the first stages' input regions;
 #. runs every S1 pass, port 0 to 3, oldest first;
 #. waits until the last S1 result is written, then runs every S2 pass in the same order;
 #. waits until the last S2 result is written, then runs the four kernel passes of
    release 1.0.
 
-Each pass starts with one cycle without a read, in which a waiting frame can be written,
-and a result write holds the issue of taps for one cycle. The passes run whatever ``RUN``
-is, so the histories and rings stay current; ``RUN`` gates only the kernel passes. The
-worst case over the 1,000 ppm tolerance of both clocks is 3 S1 outputs and 2 S2 outputs a
-port and house frame (5 inputs at most in a 44.1 kHz frame from a 192 kHz port).
+Each stage takes one setup cycle for every port, in which the outputs due are found. Each
+pass starts with one cycle without a read, in which a waiting frame can be written, and a
+result write holds the issue of taps for one cycle. The result wait ends 12 cycles after
+the stage's last tap, once its last result is written, or after 1 cycle when the stage
+ran no pass.
+Before the kernel passes the engine spends 5 cycles finding each decimated port's d and
+first ring slot. A house event at which every F is 0 goes straight to the kernel passes,
+exactly as in release 1.0. The passes run whatever ``RUN`` is, so the histories and rings
+stay current; ``RUN`` gates only the kernel passes. The worst case over the 1,000 ppm
+tolerance of both clocks is 3 S1 outputs and 2 S2 outputs a port and house frame (5
+inputs at most in a 44.1 kHz frame from a 192 kHz port).
 
-=============================  ===============  ===============  ===============
-Cycles                         192 kHz house    96 kHz house     48 kHz house
-=============================  ===============  ===============  ===============
-Waiting frames                 0                4                4
-S1, 4 ports x 3 x 15                                             180
-Result wait                                                      12
-S2, 4 ports x 2 x 47                            376              376
-Result wait                                     12               12
-Kernel, as release 1.0         560              560              560
-Total                          560              952              1,144
-Budget at -1,000 ppm           599              1,159            2,358
-=============================  ===============  ===============  ===============
+=====================================  ===============  ===============  ===============
+Cycles                                 192 kHz house    96 kHz house     48 kHz house
+=====================================  ===============  ===============  ===============
+Waiting frames (4) and the copy                         5                5
+S1, 4 + 12 x (1 + 13) + 11 holds                        4                183
+Result wait                                             1                12
+S2, 4 + 8 x (1 + 45) + 7 holds                          379              379
+Result wait                                             12               12
+Kernel setup                                            5                5
+Kernel, as release 1.0                 560              560              560
+Total                                  560              966              1,156
+Budget at -1,000 ppm                   599              1,159            2,358
+=====================================  ===============  ===============  ===============
 
 The 88.2 and 44.1 kHz houses have longer frames, so the 96 and 48 kHz columns bound them.
-A waiting frame is written within one pass of 47 cycles at most, far inside the 599 cycles
-before its port's next frame, so no frame is dropped.
+A waiting frame is written within one pass of 46 cycles at most, far inside the 599 cycles
+before its port's next frame, so no frame is dropped. In a free cycle a result write comes
+first, then the clear after an engine reset, the waiting frames from port 0 up, and a
+per-port clear last.
 
 Loop filter and positions
 -------------------------
@@ -480,8 +511,9 @@ A decimated port's sample count n and its quotient Q count decimated samples. At
 ``n = k >> f``, a running update adds ``R_p >> f`` to n, and the divider forms
 ``div(R_p >> f, P)``. The update rule and the event order are those of release 1.0. The
 position's integer part is taken as 16 bits (``x[79:64]``), of which the kernel uses
-bits 15-f to 0 at a decimated port and bits 7 to 0 as before. ``RATIO_p`` keeps its
-meaning in input samples per output sample, ``((P_h >> 24) * Q_p) >> (40 + r_h - f)``.
+bits 15-f to 0 at a decimated port and bits 7 to 0 as before. ``POSITION_p`` still shows
+bits 7 to 0. ``RATIO_p`` keeps its meaning in input samples per output sample,
+``((P_h >> 24) * Q_p) >> (40 + r_h - f)``.
 
 Rate class changes and clears
 -----------------------------
@@ -496,6 +528,17 @@ change of the house's class restarts every port whose F changes. Outputs of a cl
 stay zero until its ring has been written as many times as it has slots (256 at f = 0).
 The engine reset clears all four banks as in release 1.0, which makes every region
 ``fresh`` but does not hold the outputs.
+
+The engine compares the F it takes at each house event with the one it took at the last.
+That F is 0 after the chip reset and an engine reset leaves it as it is. So the first house
+event after power-up clears every port that ``RATE_CLASS`` decimates, and its outputs stay
+zero until its ring is refilled, while an engine reset clears no port on its own. A cleared
+port takes no frames from the house event at which its clear begins up to the next house
+word clock edge, and drops a frame still waiting at the first of them. These frames are
+not counted in ``DROP_COUNT``. The port runs no pass in that frame. Its clear writes the
+same word of all four banks in one cycle, so it needs 128 free cycles and ends well before
+the next house event, even when four ports are cleared in one 192 kHz house frame, because
+their kernel passes are left out while they refill.
 
 A receiver reset writes zero frames at its port's events as in release 1.0, which at a
 decimated port are inputs of its first stage like any other.
