@@ -898,22 +898,22 @@ module asrc_sched
   end
 
   // Progress of each stage
-  // A pass group leaves P at its newest input plus 2, and the first write into a fresh input
-  // region sets P to that write's index rounded up to even.
-  logic setup_take;
+  // The last pass of a port leaves P at its newest input plus 2, and the first write into a
+  // fresh input region sets P to that write's index rounded up to even.
+  logic group_done;
 
-  assign setup_take = state == PASS_SETUP && !hold && due_run;
+  assign group_done = state == PASS_TAPS && !hold && pass_last && pass_left == 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_progress <= '0;
       s2_progress <= '0;
     end else begin
-      if (setup_take && !pass_stage) begin
-        s1_progress[port_count] <= {source_newest[15:1], 1'b1} + 16'd1;
+      if (group_done && !pass_stage) begin
+        s1_progress[port_count] <= pass_newest + 16'd2;
       end
-      if (setup_take && pass_stage) begin
-        s2_progress[port_count] <= ({source_newest[15:1], 1'b1} + 16'd1) & due_mask;
+      if (group_done && pass_stage) begin
+        s2_progress[port_count] <= (pass_newest + 16'd2) & due_mask;
       end
       if (stage1_fresh_write) begin
         s1_progress[grant_port] <= {slot_count[grant_port][15:1], 1'b0}
