@@ -94,9 +94,10 @@ module asrc_sched
   // this many cycles after its pass's last tap.
   localparam int RESULT_DELAY = 8;
 
-  // Stage 1 region, the same at f = 2 for every port
-  localparam logic [7:0] S1_BASE = 8'd224;
-  localparam logic [4:0] S1_LAST = 5'd31;
+  // Region that S1 feeds at f = 2, which is S2's region
+  localparam logic [7:0]  FEED_BASE = 8'd134;
+  localparam logic [7:0]  FEED_SIZE = 8'd90;
+  localparam logic [15:0] FEED_MASK = 16'h7FFF;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -116,21 +117,18 @@ module asrc_sched
     return (f == 2'd1) ? 8'd162 : 8'd134;
   endfunction
 
-  function automatic logic [7:0] middle_base(input logic [1:0] f);
-    return (f == 2'd1) ? 8'd162 : 8'd134;
+  // Region that the frames of a decimated port go to, S2's at f = 1 and S1's at f = 2
+  function automatic logic [7:0] input_base(input logic [1:0] f);
+    return (f == 2'd1) ? 8'd162 : 8'd224;
   endfunction
 
-  function automatic logic [6:0] middle_size(input logic [1:0] f);
-    return (f == 2'd1) ? 7'd94 : 7'd90;
+  function automatic logic [7:0] input_size(input logic [1:0] f);
+    return (f == 2'd1) ? 8'd94 : 8'd32;
   endfunction
 
   // Index spaces: 16 bits at the port rate, one bit less after each halving
   function automatic logic [15:0] ring_mask(input logic [1:0] f);
     return (f == 2'd1) ? 16'h7FFF : 16'h3FFF;
-  endfunction
-
-  function automatic logic [15:0] middle_mask(input logic [1:0] f);
-    return (f == 2'd1) ? 16'hFFFF : 16'h7FFF;
   endfunction
 
   function automatic logic [7:0] step_back(input logic [7:0] slot, input logic [7:0] amount,
@@ -217,17 +215,17 @@ module asrc_sched
   logic [PORTS-1:0][7:0]             ring_slot;
   logic [PORTS-1:0][15:0]            ring_newest;
   logic [PORTS-1:0]                  ring_fresh;
-  logic [PORTS-1:0][6:0]             middle_slot;
-  logic [PORTS-1:0][15:0]            middle_newest;
-  logic [PORTS-1:0]                  middle_fresh;
-  logic [PORTS-1:0][4:0]             first_slot;
-  logic [PORTS-1:0][15:0]            first_newest;
-  logic [PORTS-1:0]                  first_fresh;
-  logic [PORTS-1:0][15:0]            s1_progress;
-  logic [PORTS-1:0][15:0]            s2_progress;
+  logic [PORTS-1:0][6:0]             input_slot;
+  logic [PORTS-1:0][15:0]            input_newest;
+  logic [PORTS-1:0]                  input_fresh;
+  logic [PORTS-1:0][6:0]             feed_slot;
+  logic [PORTS-1:0][15:0]            feed_newest;
+  logic [PORTS-1:0]                  feed_fresh;
+  logic [PORTS-1:0][15:0]            first_progress;
+  logic [PORTS-1:0][15:0]            feed_progress;
   logic [PORTS-1:0][8:0]             fill_left;
 
-  // Input region of each port's first stage as it stood after the waiting frames were written
+  // Input region as it stood after the waiting frames were written
   logic [PORTS-1:0][6:0]             snap_slot;
   logic [PORTS-1:0][15:0]            snap_newest;
   logic [PORTS-1:0]                  snap_fresh;
@@ -256,23 +254,24 @@ module asrc_sched
 
   // Pass geometry of the current port and stage
   logic [1:0]                        pass_factor;
-  logic [7:0]                        input_base;
-  logic [7:0]                        input_size;
+  logic                              first_stage;
+  logic [7:0]                        pass_base;
+  logic [7:0]                        pass_size;
   logic [7:0]                        centre_distance;
   logic [6:0]                        pass_last_tap;
   logic                              pass_last;
 
   assign pass_factor     = port_factor[port_count];
-  assign input_base      = pass_stage ? middle_base(pass_factor) : S1_BASE;
-  assign input_size      = pass_stage ? 8'(middle_size(pass_factor)) : 8'd32;
+  assign first_stage     = !pass_stage || pass_factor == 2'd1;
+  assign pass_base       = first_stage ? input_base(pass_factor) : FEED_BASE;
+  assign pass_size       = first_stage ? input_size(pass_factor) : FEED_SIZE;
   assign centre_distance = pass_stage ? 8'(2 * S2_SIDE - 1) : 8'(2 * S1_SIDE - 1);
   assign pass_last_tap   = pass_stage ? 7'(S2_TAPS - 1) : 7'(S1_TAPS - 1);
   assign pass_last       = tap_count == pass_last_tap;
 
   // Outputs due at this port and stage
-  // The first stage reads its snapshot and S2 at f = 2 the region that S1 has just written.
+  // The port's first stage reads the snapshot, and S2 at f = 2 the region that S1 has just fed.
   logic        has_stage;
-  logic        from_snapshot;
   logic [6:0]  source_slot;
   logic [15:0] source_newest;
   logic        source_fresh;
@@ -291,13 +290,12 @@ module asrc_sched
 
   always_comb begin
     has_stage     = pass_stage ? pass_factor != 2'd0 : pass_factor == 2'd2;
-    from_snapshot = !pass_stage || pass_factor == 2'd1;
-    source_slot   = from_snapshot ? snap_slot[port_count] : middle_slot[port_count];
-    source_newest = from_snapshot ? snap_newest[port_count] : middle_newest[port_count];
-    source_fresh  = from_snapshot ? snap_fresh[port_count] : middle_fresh[port_count];
-    progress      = pass_stage ? s2_progress[port_count] : s1_progress[port_count];
-    narrow        = pass_stage && pass_factor == 2'd2;
-    due_mask      = narrow ? 16'h7FFF : 16'hFFFF;
+    source_slot   = first_stage ? snap_slot[port_count] : feed_slot[port_count];
+    source_newest = first_stage ? snap_newest[port_count] : feed_newest[port_count];
+    source_fresh  = first_stage ? snap_fresh[port_count] : feed_fresh[port_count];
+    progress      = first_stage ? first_progress[port_count] : feed_progress[port_count];
+    narrow        = !first_stage;
+    due_mask      = narrow ? FEED_MASK : 16'hFFFF;
     limit         = pass_stage ? 3'(2 * S2_OUTPUTS) : 3'(2 * S1_OUTPUTS);
 
     backlog  = source_newest - progress;
@@ -346,10 +344,10 @@ module asrc_sched
       output_fresh = ring_fresh[port_count];
       output_slot  = ring_slot[port_count];
     end else begin
-      output_base  = middle_base(pass_factor);
-      output_size  = 8'(middle_size(pass_factor));
-      output_fresh = middle_fresh[port_count];
-      output_slot  = 8'(middle_slot[port_count]);
+      output_base  = FEED_BASE;
+      output_size  = FEED_SIZE;
+      output_fresh = feed_fresh[port_count];
+      output_slot  = 8'(feed_slot[port_count]);
     end
   end
 
@@ -430,7 +428,6 @@ module asrc_sched
           if (frames_done) begin
             state      <= PASS_SETUP;
             pass_stage <= 1'b0;
-            port_count <= '0;
           end
         end
         PASS_SETUP: begin
@@ -442,10 +439,11 @@ module asrc_sched
               pass_depth       <= due_depth;
               pass_source_slot <= source_slot;
               pass_first       <= 1'b1;
-            end else if (port_count == 2'(PORTS - 1)) begin
-              state <= PASS_WAIT;
             end else begin
               port_count <= port_count + 2'd1;
+              if (port_count == 2'(PORTS - 1)) begin
+                state <= PASS_WAIT;
+              end
             end
           end
         end
@@ -455,18 +453,18 @@ module asrc_sched
             tap_count  <= '0;
             pass_first <= 1'b0;
             if (pass_first) begin
-              pass_slot <= step_back(8'(pass_source_slot), 8'(pass_depth), input_size);
-              tap_slot  <= step_back(8'(pass_source_slot), 8'(pass_depth), input_size);
+              pass_slot <= step_back(8'(pass_source_slot), 8'(pass_depth), pass_size);
+              tap_slot  <= step_back(8'(pass_source_slot), 8'(pass_depth), pass_size);
             end else begin
-              pass_slot <= step_on(pass_slot, 8'd2, input_size);
-              tap_slot  <= step_on(pass_slot, 8'd2, input_size);
+              pass_slot <= step_on(pass_slot, 8'd2, pass_size);
+              tap_slot  <= step_on(pass_slot, 8'd2, pass_size);
             end
           end
         end
         PASS_TAPS: begin
           if (!hold) begin
             tap_count <= tap_count + 7'd1;
-            tap_slot  <= step_back(tap_slot, 8'd2, input_size);
+            tap_slot  <= step_back(tap_slot, 8'd2, pass_size);
             if (pass_last) begin
               result_port    <= port_count;
               result_stage   <= pass_stage;
@@ -478,10 +476,8 @@ module asrc_sched
               pass_newest    <= (pass_newest + 16'd2) & due_mask;
               if (pass_left != 2'd1) begin
                 state <= PASS_START;
-              end else if (port_count == 2'(PORTS - 1)) begin
-                state <= PASS_WAIT;
               end else begin
-                state      <= PASS_SETUP;
+                state      <= (port_count == 2'(PORTS - 1)) ? PASS_WAIT : PASS_SETUP;
                 port_count <= port_count + 2'd1;
               end
             end
@@ -489,7 +485,6 @@ module asrc_sched
         end
         PASS_WAIT: begin
           if (!result_busy) begin
-            port_count <= '0;
             if (!pass_stage) begin
               state      <= PASS_SETUP;
               pass_stage <= 1'b1;
@@ -528,7 +523,7 @@ module asrc_sched
   end
 
   always_ff @(posedge clk) begin
-    centre_slot <= step_back(pass_slot, centre_distance, input_size);
+    centre_slot <= step_back(pass_slot, centre_distance, pass_size);
     if (state == TAPS_OUT) begin
       kernel_tap_slot <= kernel_next_slot;
     end
@@ -557,7 +552,7 @@ module asrc_sched
                             || state == PASS_TAPS || state == PASS_WAIT;
   assign halfband_tap     = state == PASS_TAPS && !hold;
   assign halfband_slot    = pass_last ? centre_slot : tap_slot;
-  assign halfband_address = input_base + halfband_slot;
+  assign halfband_address = pass_base + halfband_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -657,7 +652,7 @@ module asrc_sched
   // A word holds an even and odd sample pair, so a kernel tap reads only when it starts a new
   // word (tap 0 and every odd slot), and the cycles between are free for writes. Half-band
   // taps are two slots apart and read every cycle. A kernel at f = 0 addresses its ring by the
-  // sample index as in release 1.0, every other tap comes with its address.
+  // sample index as in release 1.0, and every other tap comes with its own address.
   logic                   tap_valid_s;
   logic                   explicit_s;
   logic [1:0]             tap_port_s;
@@ -762,14 +757,9 @@ module asrc_sched
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      if (port_factor[p] == 2'd2) begin
-        frame_slot[p]    = first_fresh[p] ? 8'd0 : (first_slot[p] == S1_LAST) ? 8'd0
-                                                   : 8'(first_slot[p]) + 8'd1;
-        frame_address[p] = S1_BASE + frame_slot[p];
-      end else if (port_factor[p] == 2'd1) begin
-        frame_slot[p]    = middle_fresh[p] ? 8'd0
-                           : step_next(8'(middle_slot[p]), 8'(middle_size(2'd1)));
-        frame_address[p] = middle_base(2'd1) + frame_slot[p];
+      if (port_factor[p] != 2'd0) begin
+        frame_slot[p]    = input_fresh[p] ? 8'd0 : step_next(8'(input_slot[p]), input_size(port_factor[p]));
+        frame_address[p] = input_base(port_factor[p]) + frame_slot[p];
       end else begin
         frame_slot[p]    = 8'd0;
         frame_address[p] = slot_count[p][7:0];
@@ -822,59 +812,41 @@ module asrc_sched
 
   // Region updates
   // Frames and results are the only writes into a region, and at most one happens a cycle.
-  logic        grant_any;
-  logic        grant_first;
-  logic        grant_middle;
-  logic        result_middle;
-  logic        result_ring;
-  logic        stage1_fresh_write;
-  logic        stage2_fresh_write;
-  logic [1:0]  fresh_port;
-  logic [15:0] fresh_index;
-  logic [15:0] fresh_mask;
+  logic grant_any;
+  logic grant_input;
+  logic result_feed;
+  logic result_ring;
 
-  assign grant_any          = grant != '0;
-  assign grant_first        = grant_any && port_factor[grant_port] == 2'd2;
-  assign grant_middle       = grant_any && port_factor[grant_port] == 2'd1;
-  assign result_middle      = result_write && !result_stage;
-  assign result_ring        = result_write && result_stage;
-  assign stage1_fresh_write = grant_first && first_fresh[grant_port];
-  assign stage2_fresh_write = (grant_middle && middle_fresh[grant_port])
-                              || (result_middle && middle_fresh[result_port]);
-  assign fresh_port         = result_middle ? result_port : grant_port;
-  assign fresh_index        = result_middle ? result_index : slot_count[grant_port];
-  assign fresh_mask         = result_middle ? middle_mask(result_factor) : 16'hFFFF;
+  assign grant_any   = grant != '0;
+  assign grant_input = grant_any && port_factor[grant_port] != 2'd0;
+  assign result_feed = result_write && !result_stage;
+  assign result_ring = result_write && result_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_slot     <= '0;
-      ring_newest   <= '0;
-      ring_fresh    <= '1;
-      middle_slot   <= '0;
-      middle_newest <= '0;
-      middle_fresh  <= '1;
-      first_slot    <= '0;
-      first_newest  <= '0;
-      first_fresh   <= '1;
-      fill_left     <= '0;
+      ring_slot    <= '0;
+      ring_newest  <= '0;
+      ring_fresh   <= '1;
+      input_slot   <= '0;
+      input_newest <= '0;
+      input_fresh  <= '1;
+      feed_slot    <= '0;
+      feed_newest  <= '0;
+      feed_fresh   <= '1;
+      fill_left    <= '0;
     end else begin
-      if (grant_first) begin
-        first_slot[grant_port]   <= frame_slot[grant_port][4:0];
-        first_newest[grant_port] <= slot_count[grant_port];
-        first_fresh[grant_port]  <= 1'b0;
+      if (grant_input) begin
+        input_slot[grant_port]   <= frame_slot[grant_port][6:0];
+        input_newest[grant_port] <= slot_count[grant_port];
+        input_fresh[grant_port]  <= 1'b0;
       end
-      if (grant_middle) begin
-        middle_slot[grant_port]   <= frame_slot[grant_port][6:0];
-        middle_newest[grant_port] <= slot_count[grant_port];
-        middle_fresh[grant_port]  <= 1'b0;
-      end
-      if (grant_any && port_factor[grant_port] == 2'd0 && fill_left[grant_port] != '0) begin
+      if (grant_any && !grant_input && fill_left[grant_port] != '0) begin
         fill_left[grant_port] <= fill_left[grant_port] - 9'd1;
       end
-      if (result_middle) begin
-        middle_slot[result_port]   <= result_slot[6:0];
-        middle_newest[result_port] <= result_index & middle_mask(result_factor);
-        middle_fresh[result_port]  <= 1'b0;
+      if (result_feed) begin
+        feed_slot[result_port]   <= result_slot[6:0];
+        feed_newest[result_port] <= result_index & FEED_MASK;
+        feed_fresh[result_port]  <= 1'b0;
       end
       if (result_ring) begin
         ring_slot[result_port]   <= result_slot;
@@ -887,10 +859,10 @@ module asrc_sched
       if (accept) begin
         for (int p = 0; p < PORTS; p++) begin
           if (changed[p]) begin
-            ring_fresh[p]   <= 1'b1;
-            middle_fresh[p] <= 1'b1;
-            first_fresh[p]  <= 1'b1;
-            fill_left[p]    <= (factor[p] == 2'd0) ? 9'd256 : 9'(ring_size(factor[p]));
+            ring_fresh[p]  <= 1'b1;
+            input_fresh[p] <= 1'b1;
+            feed_fresh[p]  <= 1'b1;
+            fill_left[p]   <= (factor[p] == 2'd0) ? 9'd256 : 9'(ring_size(factor[p]));
           end
         end
       end
@@ -899,40 +871,40 @@ module asrc_sched
 
   // Progress of each stage
   // The last pass of a port leaves P at its newest input plus 2, and the first write into a
-  // fresh input region sets P to that write's index rounded up to even.
+  // fresh region sets P of the stage it feeds to that write's index rounded up to even.
+  function automatic logic [15:0] round_even(input logic [15:0] index);
+    return {index[15:1], 1'b0} + {14'd0, index[0], 1'b0};
+  endfunction
+
   logic group_done;
 
   assign group_done = state == PASS_TAPS && !hold && pass_last && pass_left == 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_progress <= '0;
-      s2_progress <= '0;
+      first_progress <= '0;
+      feed_progress  <= '0;
     end else begin
-      if (group_done && !pass_stage) begin
-        s1_progress[port_count] <= pass_newest + 16'd2;
+      if (group_done && first_stage) begin
+        first_progress[port_count] <= pass_newest + 16'd2;
       end
-      if (group_done && pass_stage) begin
-        s2_progress[port_count] <= (pass_newest + 16'd2) & due_mask;
+      if (group_done && !first_stage) begin
+        feed_progress[port_count] <= (pass_newest + 16'd2) & FEED_MASK;
       end
-      if (stage1_fresh_write) begin
-        s1_progress[grant_port] <= {slot_count[grant_port][15:1], 1'b0}
-                                   + {14'd0, slot_count[grant_port][0], 1'b0};
+      if (grant_input && input_fresh[grant_port]) begin
+        first_progress[grant_port] <= round_even(slot_count[grant_port]);
       end
-      if (stage2_fresh_write) begin
-        s2_progress[fresh_port] <= ({fresh_index[15:1], 1'b0} + {14'd0, fresh_index[0], 1'b0})
-                                   & fresh_mask;
+      if (result_feed && feed_fresh[result_port]) begin
+        feed_progress[result_port] <= round_even(result_index) & FEED_MASK;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == FRAMES && frames_done) begin
-      for (int p = 0; p < PORTS; p++) begin
-        snap_slot[p]   <= (port_factor[p] == 2'd2) ? 7'(first_slot[p]) : middle_slot[p];
-        snap_newest[p] <= (port_factor[p] == 2'd2) ? first_newest[p] : middle_newest[p];
-        snap_fresh[p]  <= (port_factor[p] == 2'd2) ? first_fresh[p] : middle_fresh[p];
-      end
+      snap_slot   <= input_slot;
+      snap_newest <= input_newest;
+      snap_fresh  <= input_fresh;
     end
   end
 
