@@ -57,9 +57,22 @@ module akeley_asrc_tb;
   wire        spi_miso;
   wire        spi_irq;
 
+  // Power-up
+  // From a random start, the simulator keeps a flop at its start value when its asynchronous
+  // reset is already low at time zero, while silicon clears it on the level. We hold the chip
+  // in test mode with reset_n high for the first picosecond, because in test mode every domain
+  // reset and the SPI shifter's reset follow reset_n directly, so all of them fall with an edge.
+  bit power_up_release = 1;
+  bit power_up_test = 1;
+
+  initial begin
+    #1 power_up_release = 0;
+    #1 power_up_test = 0;
+  end
+
   akeley_asrc dut (
     .mclk        (mclk),
-    .reset_n     (reset_n),
+    .reset_n     (reset_n | power_up_release),
     .in0_bclk    (bclk[0]),
     .in0_lrclk   (lrclk[0]),
     .in0_sdata   (sdata[0]),
@@ -82,7 +95,7 @@ module akeley_asrc_tb;
     .spi_irq     (spi_irq),
     .lock        (lock),
     .mute        (mute),
-    .test_mode   (test_mode),
+    .test_mode   (test_mode | power_up_test),
     .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
@@ -139,11 +152,13 @@ module akeley_asrc_tb;
   end
 
   // MCLK, rising edges at 1 + k * period
+  // The edge at 1 ps is left out, because the power-up reset falls then. An edge before the
+  // reset would let the banks take a write from the random start of their enable flops.
   bit clocks_on = 0;
 
   initial begin
     wait (clocks_on);
-    wait_until(1);
+    wait_until(1 + mclk_ps);
     forever begin
       mclk = 1;
       #(mclk_ps / 2);
