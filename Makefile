@@ -207,12 +207,12 @@ SIGNOFF_FUNCTION_OUT = build/signoff/function
 SIGNOFF_EARLY_OUT = build/signoff/early
 GP_ODB = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: test model-test function-checks ci-flow-check early-placed
+.PHONY: test model-test function-checks bench-random ci-flow-check early-placed
 
 # The function checks run beside the flow, and the checks on the placed
 # database beside each other.
 test:
-	$(MAKE) -j 3 --output-sync=target model-test function-checks place
+	$(MAKE) -j 3 --output-sync=target model-test function-checks bench-random place
 	$(MAKE) -j 4 --output-sync=target ci-flow-check ci-flow-fails early-placed check-floorplan check-floorplan-fails \
 		coef-latency coef-latency-fails xcheck xcheck-fails
 
@@ -221,6 +221,12 @@ model-test:
 
 function-checks:
 	signoff run signoff/akeley_asrc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_FUNCTION_OUT)
+
+# Every bench run from Verilator's random start values, once a seed
+BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+
+bench-random:
+	tb/run_bench.sh --out build/bench_random --seeds "$(BENCH_SEEDS)"
 
 ci-flow-check: $(GP_ODB)
 	ODB=$(GP_ODB) SDC=constraints/akeley_asrc_flow.sdc \

@@ -2,9 +2,19 @@
 # Build the chip testbench with Verilator and play every run of design.json and [[extra_bench]]
 set -euo pipefail
 
+# --seeds "1 2 3" plays every run once a seed from Verilator's random start values
+out=build/bench
+seeds=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --out) out=$2; shift 2 ;;
+    --seeds) seeds=$2; shift 2 ;;
+    *) echo "usage: $0 [--out DIR] [--seeds \"N ...\"]"; exit 2 ;;
+  esac
+done
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
 mkdir -p "$out"
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -23,6 +33,17 @@ extra = tomllib.load(open("signoff/akeley_asrc.toml", "rb")).get("extra_bench", 
 runs += [args for bench in extra if bench["top"] == "akeley_asrc_tb" for args in bench["plusargs"]]
 print("\n".join(runs))')
 
+starts=("+verilator+seed+1")
+labels=("")
+if [ -n "$seeds" ]; then
+  starts=()
+  labels=()
+  for seed in $seeds; do
+    starts+=("+verilator+rand+reset+2 +verilator+seed+$seed")
+    labels+=("seed=$seed,")
+  done
+fi
+
 # The kit's pad models declare pad as inout, which Verilator reports as ASSIGNIN on
 # the chip's input ports; its cell models need the primitives in sg13g2_udp.v.
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
@@ -35,20 +56,25 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
   || { grep -m 20 '%Error' "$out/build.log"; exit 1; }
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+played=0
 failed=0
-for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-  log="$out/run.$name.log"
-  start=$(date +%s%N)
-  # shellcheck disable=SC2086
-  "$out/obj/akeley_asrc_tb" +verilator+seed+1 $run "+period_ns=$period" > "$log" 2>&1 || true
-  milliseconds=$((($(date +%s%N) - start) / 1000000))
-  last=$(grep -v '^- \|^FIGURE' "$log" | tail -n 1)
-  figure=$(grep -m 1 '^FIGURE' "$log" || true)
-  printf '%-36s %6d ms  %s %s\n' "$name" "$milliseconds" "$last" "$figure"
-  if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
-    failed=$((failed + 1))
-  fi
+for index in "${!starts[@]}"; do
+  start_args=${starts[$index]}
+  for run in "${runs[@]}"; do
+    name=${labels[$index]}$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    log="$out/run.$name.log"
+    start=$(date +%s%N)
+    # shellcheck disable=SC2086
+    "$out/obj/akeley_asrc_tb" $start_args $run "+period_ns=$period" > "$log" 2>&1 || true
+    milliseconds=$((($(date +%s%N) - start) / 1000000))
+    last=$(grep -v '^- \|^FIGURE' "$log" | tail -n 1)
+    figure=$(grep -m 1 '^FIGURE' "$log" || true)
+    printf '%-44s %6d ms  %s %s\n' "$name" "$milliseconds" "$last" "$figure"
+    played=$((played + 1))
+    if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+      failed=$((failed + 1))
+    fi
+  done
 done
-echo "$((${#runs[@]} - failed)) passed, $failed failed"
+echo "$((played - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]

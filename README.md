@@ -81,6 +81,24 @@ drop from all sixteen core pads; the scan shift through all four chains of the f
 database; the hand-off views; `runs/signoff.csv`, written by the `--record` run of r21;
 and release 1.0 (`signoff run --release`, r21).
 
+Every run of the bench also passes from Verilator's random start values
+(`+verilator+rand+reset+2`) with seeds 1 to 16, on the RTL of release 1.0 and on that of
+commit 02b3014, which adds decimation. These are the twelve runs of `design.json` and any
+`[[extra_bench]]` run of the same bench (none at present), and `make test` plays them
+(`make bench-random`). The seed also changes the bench's random fill of the SRAMs. A flop
+whose asynchronous reset is already low at time zero keeps its start value in the
+simulator, while silicon clears it on the level. The bench therefore holds `reset_n` high
+and `test_mode` at 1 at time zero and lowers `reset_n` at 1 ps, so that every domain
+reset and the SPI shifter's reset fall with an edge, and leaves test mode at 2 ps. MCLK's
+first rising edge comes one period later, because an edge at 1 ps would let the
+coefficient banks take a write from the random start of their enable flops. With the old
+power-up the bench failed on seeds 2, 3, 4, 6, 7 and 9 of 1 to 9, for these two reasons
+only. The flops without a reset (the scheduler's, lanes', interpolator's and output
+buffer's pipeline registers) showed no dependence on their start value. The random starts
+are two-valued and cover the RTL only. X propagation is left to the four-state reset
+check and the netlist to the command's `gatesim`, which `make test` does not run. Later
+resets in a run start from the state the run reached, not from random values.
+
 Open, and known limits of release 1.0:
 
 * A port that runs faster than the house aliases, because the prototype's cut-off
@@ -96,9 +114,6 @@ Open, and known limits of release 1.0:
   filter (see `doc/plan.rst`, Cell count and LANES).
 * Mutants 0, 7, 9 and 13 survive. Each needs an input that the specification forbids or
   leaves undefined (`runs/m03_mutants.rst`).
-* With Verilator's random start values (`+verilator+rand+reset+2`) the bench fails on
-  seeds 2, 3, 4 and 7 (first symptom: the `ID` read returns 0); this was seen while
-  writing the `context_ahead` vector and has not been investigated.
 * Global placement's timing-driven repair stops on some nets (`RSZ-2008`, wire step
   options empty) whenever its input changes. The flow leaves the scan and test mode nets
   out of it (`flow/global_place_pre.tcl`), keeps the floorplan of run r14, and makes its
@@ -128,8 +143,10 @@ make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
 
-`make test` runs the model tests and `signoff run signoff/akeley_asrc.toml --only
-lock,design,bench,coverage,mutants` beside the flow through placement, then, side by
+`make test` runs the model tests, `signoff run signoff/akeley_asrc.toml --only
+lock,design,bench,coverage,mutants` and every bench run from random start values with
+seeds 1 to 16 (`make bench-random`, about 4 minutes: a 90 s build on four cores, then
+the runs on one) beside the flow through placement, then, side by
 side, the CI checks on the globally placed database (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run
 --early` on the placed database, the floorplan and scan check (`make check-floorplan`),
