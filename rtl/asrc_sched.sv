@@ -240,6 +240,7 @@ module asrc_sched
   logic                              kernel_skip;
   logic                              result_busy;
   logic                              frames_done;
+  logic                              frame_update;
 
   // Pass state
   logic                              pass_stage;
@@ -695,7 +696,7 @@ module asrc_sched
     end
   end
 
-  assign frames_done = slot_valid == '0;
+  assign frames_done = slot_valid == '0 && !frame_update;
 
   // A port whose factor has changed takes no frames from that house event to the next house
   // word clock edge, by which time its clear is done.
@@ -812,15 +813,38 @@ module asrc_sched
 
   // Region updates
   // Frames and results are the only writes into a region, and at most one happens a cycle.
-  logic grant_any;
-  logic grant_input;
-  logic result_feed;
-  logic result_ring;
+  // A frame updates its region one cycle after its grant, which keeps the grant's priority
+  // logic out of the region registers' path. Frames of one port come at least 500 cycles
+  // apart, so no port is granted again before its update, and a port whose factor changed
+  // at the house event in between drops the update.
+  logic        grant_any;
+  logic [1:0]  frame_port;
+  logic [15:0] frame_count;
+  logic [6:0]  frame_next_slot;
+  logic        frame_kept;
+  logic        frame_input;
+  logic        result_feed;
+  logic        result_ring;
 
   assign grant_any   = grant != '0;
-  assign grant_input = grant_any && port_factor[grant_port] != 2'd0;
+  assign frame_kept  = frame_update && !discard[frame_port];
+  assign frame_input = frame_kept && port_factor[frame_port] != 2'd0;
   assign result_feed = result_write && !result_stage;
   assign result_ring = result_write && result_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_update <= 1'b0;
+    end else begin
+      frame_update <= grant_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_port      <= grant_port;
+    frame_count     <= slot_count[grant_port];
+    frame_next_slot <= frame_slot[grant_port][6:0];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -835,13 +859,13 @@ module asrc_sched
       feed_fresh   <= '1;
       fill_left    <= '0;
     end else begin
-      if (grant_input) begin
-        input_slot[grant_port]   <= frame_slot[grant_port][6:0];
-        input_newest[grant_port] <= slot_count[grant_port];
-        input_fresh[grant_port]  <= 1'b0;
+      if (frame_input) begin
+        input_slot[frame_port]   <= frame_next_slot;
+        input_newest[frame_port] <= frame_count;
+        input_fresh[frame_port]  <= 1'b0;
       end
-      if (grant_any && !grant_input && fill_left[grant_port] != '0) begin
-        fill_left[grant_port] <= fill_left[grant_port] - 9'd1;
+      if (frame_kept && !frame_input && fill_left[frame_port] != '0) begin
+        fill_left[frame_port] <= fill_left[frame_port] - 9'd1;
       end
       if (result_feed) begin
         feed_slot[result_port]   <= result_slot[6:0];
@@ -891,8 +915,8 @@ module asrc_sched
       if (group_done && !first_stage) begin
         feed_progress[port_count] <= (pass_newest + 16'd2) & FEED_MASK;
       end
-      if (grant_input && input_fresh[grant_port]) begin
-        first_progress[grant_port] <= round_even(slot_count[grant_port]);
+      if (frame_input && input_fresh[frame_port]) begin
+        first_progress[frame_port] <= round_even(frame_count);
       end
       if (result_feed && feed_fresh[result_port]) begin
         feed_progress[result_port] <= round_even(result_index) & FEED_MASK;
