@@ -487,14 +487,14 @@ inputs at most in a 44.1 kHz frame from a 192 kHz port).
 =====================================  ===============  ===============  ===============
 Cycles                                 192 kHz house    96 kHz house     48 kHz house
 =====================================  ===============  ===============  ===============
-Waiting frames (4) and the copy                         5                5
+Waiting frames (4) and the copy                         6                6
 S1, 4 + 12 x (1 + 13) + 11 holds                        4                183
 Result wait                                             1                12
 S2, 4 + 8 x (1 + 45) + 7 holds                          379              379
 Result wait                                             12               12
 Kernel setup                                            5                5
 Kernel, as release 1.0                 560              560              560
-Total                                  560              966              1,156
+Total                                  560              967              1,157
 Budget at -1,000 ppm                   599              1,159            2,358
 =====================================  ===============  ===============  ===============
 
