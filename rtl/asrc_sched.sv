@@ -272,6 +272,7 @@ module asrc_sched
 
   // Outputs due at this port and stage
   // The port's first stage reads the snapshot, and S2 at f = 2 the region that S1 has just fed.
+  // The regions of a port without the stage stay fresh, as do all while the banks are cleared.
   logic        has_stage;
   logic [6:0]  source_slot;
   logic [15:0] source_newest;
@@ -290,7 +291,7 @@ module asrc_sched
   logic        due_run;
 
   always_comb begin
-    has_stage     = pass_stage ? pass_factor != 2'd0 : pass_factor == 2'd2;
+    has_stage     = pass_stage || pass_factor == 2'd2;
     source_slot   = first_stage ? snap_slot[port_count] : feed_slot[port_count];
     source_newest = first_stage ? snap_newest[port_count] : feed_newest[port_count];
     source_fresh  = first_stage ? snap_fresh[port_count] : feed_fresh[port_count];
@@ -320,7 +321,7 @@ module asrc_sched
       due_depth = distance[2:0];
     end
 
-    due_run = has_stage && !source_fresh && due != 2'd0 && !clearing;
+    due_run = has_stage && !source_fresh && due != 2'd0;
   end
 
   // Result of the last pass, written RESULT_DELAY cycles after its last tap
