@@ -155,11 +155,14 @@ module akeley_asrc_tb;
   // The edge at 1 ps is left out, because the power-up reset falls then. An edge before the
   // reset would let the banks take a write from the random start of their enable flops.
   bit clocks_on = 0;
+  bit count_request = 0;
 
   initial begin
     wait (clocks_on);
     wait_until(1 + mclk_ps);
     forever begin
+      if (count_request)
+        preset_counts();
       mclk = 1;
       #(mclk_ps / 2);
       mclk = 0;
@@ -462,9 +465,89 @@ module akeley_asrc_tb;
   longint       run_rise = -1;
   int           figure_frames = 0;
   longint       figure_cycles = -1;
+  int           full_frames = 0;
   bit           show_reads = 0;
   string        current_file = "";
   bit           trace = 0;
+
+  // Word-clock count preset
+  // The chip has no register for the counts, and the bench must not reach inside the chip,
+  // whose netlists have no counter by that name. So MCLK runs at 100 ps for a while, with
+  // every context disabled, and each port's LRCLK gives the preset number of rising edges,
+  // one every 5 fast cycles so that the loop's event queue keeps up. Host writes to a
+  // context wait for an empty queue, so the edges pause around the end of every SPI write.
+  // The fast cycles are padded until they exceed the slow cycles they replace by a multiple
+  // of 2048, which shifts every later timestamp by that much and keeps the tick phase.
+  localparam longint PRESET_MCLK_PS = 100;
+  localparam int     PRESET_EDGE_CYCLES = 5;
+
+  bit     count_set [4] = '{default: 0};
+  longint count_value [4] = '{default: 0};
+  longint count_limit = 0;
+  longint count_from = 0;
+  longint count_to = 0;
+
+  function automatic bit near_spi_write(longint t);
+    foreach (spi_records[i])
+      if (!spi_records[i].read) begin
+        longint last_edge;
+        last_edge = spi_records[i].t + sck_ps / 2 + 39 * sck_ps;
+        if (t >= last_edge - 20 * NS && t <= last_edge + 150 * NS)
+          return 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic preset_counts();
+    longint most;
+    longint edges;
+    longint fast;
+    longint slow;
+    int phase;
+    int drain;
+    most = 0;
+    for (int p = 0; p < 4; p++)
+      if (count_set[p] && count_value[p] > most)
+        most = count_value[p];
+    count_from = $time;
+    edges = 0;
+    phase = 0;
+    fast = 0;
+    while (edges < most) begin
+      mclk = 1;
+      #(PRESET_MCLK_PS / 2);
+      mclk = 0;
+      if (edges < most && (phase > 0 || !near_spi_write($time))) begin
+        phase = (phase + 1) % PRESET_EDGE_CYCLES;
+        if (phase == 0)
+          edges++;
+      end
+      for (int p = 0; p < 4; p++)
+        if (count_set[p])
+          lrclk[p] = phase >= 2 && edges < count_value[p];
+      #(PRESET_MCLK_PS / 2);
+      fast++;
+    end
+
+    // Drain, then pad
+    drain = 0;
+    slow = (fast * PRESET_MCLK_PS + mclk_ps - 1) / mclk_ps;
+    while (drain < 600 || (fast - slow) % 2048 != 0) begin
+      mclk = 1;
+      #(PRESET_MCLK_PS / 2);
+      mclk = 0;
+      #(PRESET_MCLK_PS / 2);
+      fast++;
+      drain++;
+      slow = (fast * PRESET_MCLK_PS + mclk_ps - 1) / mclk_ps;
+    end
+    count_to = count_from + slow * mclk_ps;
+    if (count_to > count_limit)
+      fail($sformatf("bench: count preset from %0d ns to %0d ns runs past %0d ns", count_from / NS, count_to / NS,
+                     count_limit / NS));
+    wait_until(count_to);
+    count_request = 0;
+  endtask
 
   task automatic read_vectors(string path, longint offset);
     int fd;
@@ -499,6 +582,17 @@ module akeley_asrc_tb;
           port_frames[p] = 1;
           if (delay >= period / 2 || period % 4 != 0)
             fail($sformatf("bench: unsupported port record: %s", line));
+        end
+        "count": begin
+          int p;
+          longint value;
+          void'($sscanf(line, "count %d %d", p, value));
+          if (p < 0 || p > 3 || value < 0 || value > 65535)
+            fail($sformatf("bench: unsupported count record: %s", line));
+          else begin
+            count_set[p] = 1;
+            count_value[p] = value;
+          end
         end
         "gap": begin
           int p;
@@ -584,6 +678,7 @@ module akeley_asrc_tb;
   endtask
 
   task automatic compare_vector_frame(longint frame, logic [383:0] words);
+    bit every_channel;
     if (!vector_out.exists(frame))
       return;
     vector_compared[frame] = 1;
@@ -594,6 +689,12 @@ module akeley_asrc_tb;
                          words[i * 24 +: 24], vector_out[frame][i * 24 +: 24]));
       return;
     end
+    every_channel = vector_enable[frame] == 4'hF;
+    for (int i = 0; i < 16; i++)
+      if (words[i * 24 +: 24] == 0)
+        every_channel = 0;
+    if (every_channel)
+      full_frames++;
     if (vector_enable[frame] == 4'hF && run_rise >= 0) begin
       figure_frames++;
       if (figure_frames == 64)
@@ -618,6 +719,39 @@ module akeley_asrc_tb;
         fail($sformatf("%s: SPI read of %02h at %0d ns: %08h, expected %08h mask %08h", current_file, record.address,
                        record.t / NS, data, record.data, record.mask));
     end
+  endtask
+
+  // The preset runs after the write that clears CONTROL has taken effect, and must end
+  // before the next CONTROL write and before any port starts
+  task automatic plan_count_preset();
+    longint start;
+    if (!(count_set[0] || count_set[1] || count_set[2] || count_set[3]))
+      return;
+    start = -1;
+    count_limit = vector_end;
+    foreach (spi_records[i])
+      if (!spi_records[i].read && spi_records[i].address == REG_CONTROL) begin
+        if (start < 0 && spi_records[i].data == 0)
+          start = spi_records[i].t + 40 * sck_ps + 1 * US;
+        else if (start >= 0 && spi_records[i].t < count_limit)
+          count_limit = spi_records[i].t;
+      end
+    for (int p = 0; p < 5; p++)
+      if (port_on[p] && port_start[p] < count_limit)
+        count_limit = port_start[p];
+    count_limit -= 1 * US;
+    if (start < 0) begin
+      fail($sformatf("bench: %s presets counts but never clears CONTROL", current_file));
+      return;
+    end
+    fork
+      begin
+        wait_until(start);
+        count_request = 1;
+        wait (!count_request);
+        $display("%s: word-clock counts preset from %0d ns to %0d ns", current_file, count_from / NS, count_to / NS);
+      end
+    join_none
   endtask
 
   task automatic play_pin_records(longint offset);
@@ -651,7 +785,8 @@ module akeley_asrc_tb;
   endtask
 
   // Files named in +vectors=a,b,c play one after another, each from its own reset
-  // at a multiple of the MCLK period, with every port stopped in between.
+  // at a multiple of the MCLK period, with every port stopped in between. The coefficient
+  // banks keep what a file wrote over SPI, so a file that rewrites entries (r6) goes last.
   task automatic play_vectors(string names);
     string files [$];
     string name;
@@ -699,11 +834,17 @@ module akeley_asrc_tb;
     spi_records.delete();
     pin_records.delete();
     lock_records.delete();
+    count_set = '{default: 0};
+    full_frames = 0;
+    busy_worst = -1;
+    busy_frames = 0;
+    busy_overrun = 0;
     first_release = -1;
     reset_n = 0;
     current_file = name;
     read_vectors({"tests/cases/", name, ".vec"}, offset);
     watchdog_ps = vector_end + 200 * US;
+    plan_count_preset();
     start_ports();
     fork
       capture_outputs(generation);
@@ -716,6 +857,60 @@ module akeley_asrc_tb;
       if (!vector_compared.exists(frame))
         fail($sformatf("%s: output frame %0d was not captured before the end", name, frame));
     $display("%s: %0d output frames compared", name, vector_compared.num());
+    if (name.len() >= 12 && name.substr(0, 11) == "workload_dec")
+      check_decimated_load(name);
+  endtask
+
+  // Decimated workloads
+  // With +busy the scheduler probe (tb/akeley_asrc_busy.sv, which only tb/run_bench.sh
+  // builds, because the sign-off's bench may not reach inside the chip) reports the cycles
+  // from each house event to its frame's completion.
+  bit     busy_wanted = 0;
+  bit     busy_probe = 0;
+  longint busy_worst = -1;
+  longint busy_frames = 0;
+  bit     busy_overrun = 0;
+
+  // House frame at +1,000 ppm in whole cycles, less the 39 cycles the half index needs to
+  // reach house_bclk. At 44.1 kHz the frame is 2,612.24 cycles, 2,609 at +1,000 ppm, so 2,570.
+  function automatic longint busy_budget();
+    real rate;
+    rate = 1.0e12 / (128.0 * real'(port_period[HOUSE]));
+    if (rate > 94000.0 && rate < 98000.0)
+      return 1159;
+    if (rate > 47000.0 && rate < 49000.0)
+      return 2358;
+    if (rate > 43500.0 && rate < 44700.0)
+      return 2570;
+    return -1;
+  endfunction
+
+  task automatic check_decimated_load(string name);
+    logic [15:0] overruns;
+    logic [15:0] drops;
+    longint budget;
+    read_counts(overruns, drops);
+    $display("%s: OVERRUN_COUNT %0d, DROP_COUNT %0d, %0d frames with all 16 channels", name, overruns, drops,
+             full_frames);
+    if (overruns != 0)
+      fail($sformatf("%s: OVERRUN_COUNT %0d, expected 0", name, overruns));
+    if (drops != 0)
+      fail($sformatf("%s: DROP_COUNT %0d, expected 0", name, drops));
+    if (full_frames < 64)
+      fail($sformatf("%s: only %0d matched frames carry all 16 channels, 64 needed", name, full_frames));
+    if (!busy_wanted) begin
+      $display("%s: engine busy cycles not measured in this build", name);
+      return;
+    end
+    budget = busy_budget();
+    if (!busy_probe || busy_frames == 0 || budget < 0) begin
+      fail($sformatf("%s: no busy figure (probe %0d, %0d frames, budget %0d)", name, busy_probe, busy_frames, budget));
+      return;
+    end
+    $display("FIGURE busy %0d budget %0d", busy_worst, budget);
+    if (busy_worst > budget || busy_overrun)
+      fail($sformatf("%s: engine busy for %0d cycles of a house frame, budget %0d%s", name, busy_worst, budget,
+                     busy_overrun ? ", and a house event came while it was busy" : ""));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2012,6 +2207,7 @@ module akeley_asrc_tb;
       test_name = "workload";
     show_reads = $test$plusargs("show_reads");
     trace = $test$plusargs("trace");
+    busy_wanted = $test$plusargs("busy");
     if ($value$plusargs("period_ns=%f", period_ns))
       mclk_ps = 2 * longint'(period_ns * 500.0);
     $display("test %s, MCLK period %0d ps", test_name, mclk_ps);
