@@ -432,35 +432,33 @@ module asrc_sched
             pass_stage <= 1'b0;
           end
         end
+        // A result write comes 8 cycles after a pass's last tap, which always falls on a later
+        // pass's taps or on the wait, so only those two states see a hold.
         PASS_SETUP: begin
-          if (!hold) begin
-            if (due_run) begin
-              state            <= PASS_START;
-              pass_left        <= due;
-              pass_newest      <= due_first;
-              pass_depth       <= due_depth;
-              pass_source_slot <= source_slot;
-              pass_first       <= 1'b1;
-            end else begin
-              port_count <= port_count + 2'd1;
-              if (port_count == 2'(PORTS - 1)) begin
-                state <= PASS_WAIT;
-              end
+          if (due_run) begin
+            state            <= PASS_START;
+            pass_left        <= due;
+            pass_newest      <= due_first;
+            pass_depth       <= due_depth;
+            pass_source_slot <= source_slot;
+            pass_first       <= 1'b1;
+          end else begin
+            port_count <= port_count + 2'd1;
+            if (port_count == 2'(PORTS - 1)) begin
+              state <= PASS_WAIT;
             end
           end
         end
         PASS_START: begin
-          if (!hold) begin
-            state      <= PASS_TAPS;
-            tap_count  <= '0;
-            pass_first <= 1'b0;
-            if (pass_first) begin
-              pass_slot <= step_back(8'(pass_source_slot), 8'(pass_depth), pass_size);
-              tap_slot  <= step_back(8'(pass_source_slot), 8'(pass_depth), pass_size);
-            end else begin
-              pass_slot <= step_on(pass_slot, 8'd2, pass_size);
-              tap_slot  <= step_on(pass_slot, 8'd2, pass_size);
-            end
+          state      <= PASS_TAPS;
+          tap_count  <= '0;
+          pass_first <= 1'b0;
+          if (pass_first) begin
+            pass_slot <= step_back(8'(pass_source_slot), 8'(pass_depth), pass_size);
+            tap_slot  <= step_back(8'(pass_source_slot), 8'(pass_depth), pass_size);
+          end else begin
+            pass_slot <= step_on(pass_slot, 8'd2, pass_size);
+            tap_slot  <= step_on(pass_slot, 8'd2, pass_size);
           end
         end
         PASS_TAPS: begin
