@@ -111,11 +111,11 @@ module akeley_asrc_tb;
 
   bit     finished = 0;
 
-  task automatic fail(string message);
+  task automatic fail(string message, bit always_show = 0);
     if (finished)
       return;
     errors++;
-    if (errors <= 40)
+    if (errors <= 40 || always_show)
       $display("%0d ns: ERROR %s", $time / NS, message);
     else if (errors == 41)
       $display("further errors not printed");
@@ -750,8 +750,40 @@ module akeley_asrc_tb;
         count_request = 1;
         wait (!count_request);
         $display("%s: word-clock counts preset from %0d ns to %0d ns", current_file, count_from / NS, count_to / NS);
+        check_preset_counts();
       end
     join_none
+  endtask
+
+  // The outputs do not show a count that is off by a multiple of the rate, so the counts
+  // are read back (context field n, bits 31:16) in a gap of the file's SPI records
+  // before any port starts
+  task automatic check_preset_counts();
+    longint from;
+    longint first_edge;
+    longint need;
+    logic [31:0] value;
+    need = 4 * (48 * sck_ps + 300 * NS);
+    from = count_to + 200 * NS;
+    foreach (spi_records[i])
+      if (spi_records[i].t + 49 * sck_ps + 300 * NS > from && spi_records[i].t < from + need + 300 * NS)
+        from = spi_records[i].t + 49 * sck_ps + 300 * NS;
+    first_edge = vector_end;
+    for (int p = 0; p < 5; p++)
+      if (port_on[p] && port_start[p] + 127 * port_period[p] < first_edge)
+        first_edge = port_start[p] + 127 * port_period[p];
+    if (from + need > first_edge - 1 * US) begin
+      fail($sformatf("bench: %s leaves no gap to read the preset counts back", current_file), 1);
+      return;
+    end
+    wait_until(from);
+    for (int p = 0; p < 4; p++)
+      if (count_set[p]) begin
+        reg_read(context_address(p, FIELD_N), value);
+        if (longint'(value[31:16]) != count_value[p])
+          fail($sformatf("%s: port %0d count %0d after the preset, expected %0d", current_file, p, value[31:16],
+                         count_value[p]), 1);
+      end
   endtask
 
   task automatic play_pin_records(longint offset);
@@ -893,24 +925,24 @@ module akeley_asrc_tb;
     $display("%s: OVERRUN_COUNT %0d, DROP_COUNT %0d, %0d frames with all 16 channels", name, overruns, drops,
              full_frames);
     if (overruns != 0)
-      fail($sformatf("%s: OVERRUN_COUNT %0d, expected 0", name, overruns));
+      fail($sformatf("%s: OVERRUN_COUNT %0d, expected 0", name, overruns), 1);
     if (drops != 0)
-      fail($sformatf("%s: DROP_COUNT %0d, expected 0", name, drops));
+      fail($sformatf("%s: DROP_COUNT %0d, expected 0", name, drops), 1);
     if (full_frames < 64)
-      fail($sformatf("%s: only %0d matched frames carry all 16 channels, 64 needed", name, full_frames));
+      fail($sformatf("%s: only %0d matched frames carry all 16 channels, 64 needed", name, full_frames), 1);
     if (!busy_wanted) begin
       $display("%s: engine busy cycles not measured in this build", name);
       return;
     end
     budget = busy_budget();
     if (!busy_probe || busy_frames == 0 || budget < 0) begin
-      fail($sformatf("%s: no busy figure (probe %0d, %0d frames, budget %0d)", name, busy_probe, busy_frames, budget));
+      fail($sformatf("%s: no busy figure (probe %0d, %0d frames, budget %0d)", name, busy_probe, busy_frames, budget), 1);
       return;
     end
     $display("FIGURE busy %0d budget %0d", busy_worst, budget);
     if (busy_worst > budget || busy_overrun)
       fail($sformatf("%s: engine busy for %0d cycles of a house frame, budget %0d%s", name, busy_worst, budget,
-                     busy_overrun ? ", and a house event came while it was busy" : ""));
+                     busy_overrun ? ", and a house event came while it was busy" : ""), 1);
   endtask
 
   // ---------------------------------------------------------------------------
