@@ -226,7 +226,7 @@ function-checks:
 BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 bench-random:
-	tb/run_bench.sh --out build/bench_random --seeds "$(BENCH_SEEDS)"
+	tb/run_bench.sh --out build/bench_random --seeds "$(BENCH_SEEDS)" --jobs 3
 
 ci-flow-check: $(GP_ODB)
 	ODB=$(GP_ODB) SDC=constraints/akeley_asrc_flow.sdc \
