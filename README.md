@@ -145,8 +145,9 @@ make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, 
 
 `make test` runs the model tests, `signoff run signoff/akeley_asrc.toml --only
 lock,design,bench,coverage,mutants` and every bench run from random start values with
-seeds 1 to 16 (`make bench-random`, about 4 minutes: a 90 s build on four cores, then
-the runs on one) beside the flow through placement, then, side by
+seeds 1 to 16 (`make bench-random`, about 5 minutes: a 90 s build on four cores, then
+the runs three at a time, with the engine's busy figure of the decimated workloads) beside
+the flow through placement, then, side by
 side, the CI checks on the globally placed database (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run
 --early` on the placed database, the floorplan and scan check (`make check-floorplan`),
