@@ -9,17 +9,22 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 914 "Placement regions removed after global placement."
 
-foreach pad {pad_scan_en pad_test_mode} {
-    unset_dont_touch [get_nets -of_objects [get_pins $pad/p2c]]
+if {[info exists ::fence_nets]} {
+    foreach name $::fence_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
+    }
+    utl::info FLW 919 "Nets released to the repair after global placement: [llength $::fence_nets]."
 }
 
 # Rows that end beside a bank stop 3 um short of it
 # A row's NWell reaches 0.14 um past its end and a bank's lies 0.225 um inside
 # its outline, so NW.b1's 1.8 um needs 2.165 um between row and bank; the
 # floorplan's 2 um halo left 1.635 um beside the turned banks (416 markers in
-# run r14). The rows are trimmed here rather than at the floorplan, so that
-# global placement sees the floorplan it was tuned on, and the detailed placer
-# moves the few cells that stood in the trimmed sites.
+# run r14). The detailed placer moves the few cells that stood in the trimmed
+# sites.
 set dbu [$block getDbUnitsPerMicron]
 set end_halo [expr {round(3.0 * $dbu)}]
 set side_halo [expr {round(2.0 * $dbu)}]
