@@ -517,7 +517,7 @@ module akeley_asrc_tb;
       mclk = 1;
       #(PRESET_MCLK_PS / 2);
       mclk = 0;
-      if (edges < most && (phase > 0 || !near_spi_write($time))) begin
+      if (phase > 0 || !near_spi_write($time)) begin
         phase = (phase + 1) % PRESET_EDGE_CYCLES;
         if (phase == 0)
           edges++;
