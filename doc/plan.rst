@@ -476,13 +476,12 @@ Each stage takes one setup cycle for every port, in which the outputs due are fo
 pass starts with one cycle without a read, in which a waiting frame can be written, and a
 result write holds the issue of taps for one cycle. The result wait ends 12 cycles after
 the stage's last tap, once its last result is written, or after 1 cycle when the stage
-ran no pass.
-Before the kernel passes the engine spends 5 cycles finding each decimated port's d and
-first ring slot. A house event at which every F is 0 goes straight to the kernel passes,
-exactly as in release 1.0. The passes run whatever ``RUN`` is, so the histories and rings
-stay current; ``RUN`` gates only the kernel passes. The worst case over the 1,000 ppm
-tolerance of both clocks is 3 S1 outputs and 2 S2 outputs a port and house frame (5
-inputs at most in a 44.1 kHz frame from a 192 kHz port).
+ran no pass. Before the kernel passes the engine spends 5 cycles finding each decimated
+port's d and first ring slot. A house event at which every F is 1 goes straight to the
+kernel passes, exactly as in release 1.0. The passes run whatever ``RUN`` is, so the
+histories and rings stay current; ``RUN`` gates only the kernel passes. The worst case
+over the 1,000 ppm tolerance of both clocks is 3 S1 outputs and 2 S2 outputs a port and
+house frame (5 inputs at most in a 44.1 kHz frame from a 192 kHz port).
 
 =====================================  ===============  ===============  ===============
 Cycles                                 192 kHz house    96 kHz house     48 kHz house
@@ -530,7 +529,7 @@ The engine reset clears all four banks as in release 1.0, which makes every regi
 ``fresh`` but does not hold the outputs.
 
 The engine compares the F it takes at each house event with the one it took at the last.
-That F is 0 after the chip reset and an engine reset leaves it as it is. So the first house
+That F is 1 after the chip reset and an engine reset leaves it as it is. So the first house
 event after power-up clears every port that ``RATE_CLASS`` decimates, and its outputs stay
 zero until its ring is refilled, while an engine reset clears no port on its own. A cleared
 port takes no frames from the house event at which its clear begins up to the next house
