@@ -139,7 +139,7 @@ module asrc_sched
   endfunction
 
   function automatic logic [7:0] step_next(input logic [7:0] slot, input logic [7:0] size);
-    return (slot >= size - 8'd1) ? 8'd0 : slot + 8'd1;
+    return (slot == size - 8'd1) ? 8'd0 : slot + 8'd1;
   endfunction
 
   function automatic logic [7:0] step_on(input logic [7:0] slot, input logic [7:0] amount,
@@ -879,12 +879,10 @@ module asrc_sched
           fill_left[result_port] <= fill_left[result_port] - 9'd1;
         end
       end
-      // A changed port's ring is not marked fresh, because its outputs are held until every
-      // ring slot has been written again. Its write slot may lie beyond a smaller new ring,
-      // which step_next takes back to slot 0.
       if (accept) begin
         for (int p = 0; p < PORTS; p++) begin
           if (changed[p]) begin
+            ring_fresh[p]  <= 1'b1;
             input_fresh[p] <= 1'b1;
             feed_fresh[p]  <= 1'b1;
             fill_left[p]   <= (factor[p] == 2'd0) ? 9'd256 : 9'(ring_size(factor[p]));
