@@ -171,9 +171,11 @@ A second reading of the fixed plan found five more cases.
      - A single prototype cut off at 0.43 of the input rate aliases when a port runs
        faster than the house (192 kHz in, 48 kHz out).
      - serious
-     - Open. A decimation stage ahead of the 128-tap filter is the planned fix, and the
-       specification states the limitation.
-     - none yet
+     - Closed in release 1.1. A port faster than the house is decimated by half-band
+       stages ahead of the 128-tap filter (specification, Decimation), reviewed as D1 to
+       D7 below.
+     - model tests ``AliasTest`` (twelve decimated pairs, 92.04 dB worst); bench
+       ``decimate`` runs
    * - C4
      - Scan capture between clock domains was timed in neither mode.
      - serious
@@ -290,3 +292,126 @@ rather than the plan.
        mean, and leading SRAM taps get the cell nearest the 0.15 ns lead
        (``runs/r20_clock.rst``).
      - ``make clock-report`` on the final database, runs r20 and r21
+
+Release 1.1 plan
+----------------
+
+The decimation plan for release 1.1 was read against the requirements, the release 1.0
+specification and the budgets, with alias figures computed from the specified prototype
+and from half-band designs made for the purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Four 192 kHz ports into a 48 kHz house. With each decimated result taking its
+       port's single write slot, the second first-stage result of a frame is dropped and
+       the second stage reads its history one lap old in every frame. At 192 into
+       96 kHz a frame that lands during a pass is dropped for about 37 frames in a row.
+     - serious
+     - Lanes write their results straight into their own banks in cycles without a
+       sample read. The waiting frames are written before the passes, and an input
+       counts once written. All first-stage passes run, then all second-stage passes,
+       then the kernels, with the result latency before the first read.
+     - bench ``workload_dec96`` and ``workload_dec44`` (every arrival phase, no dropped
+       frame, no overrun, bit for bit, busy cycles against the budget)
+   * - D2
+     - A ring of 131 slots addressed by the 16-bit word-clock count: ``(count / 4) mod
+       131`` jumps from slot 8 to 0 when the count wraps, so after 0.34 s every tap is 9
+       samples off.
+     - serious
+     - Each region has a write slot stepped modulo its size, and reads are relative to
+       the newest sample. The index is the count itself, so nothing needs reseeding.
+     - model ``WrapTest`` (two wraps, and slot-by-count addressing fails); bench
+       ``decimated_wrap`` (one wrap of every port in its compared frames)
+   * - D3
+     - 96 kHz into 44.1 kHz with the last stage stopping at 0.57 of its output rate: a
+       26.88 kHz tone is 55.8 dB down in the stage and folds to 0.44 of the 48 kHz ring,
+       where the prototype gives -20 dB, so -75.8 dB against 90.
+     - serious
+     - The last stage's stopband is designed for every pair across both families. S2
+       has 87 taps and S1 23, and the region sizes are derived from them.
+     - model ``AliasTest`` (92.04 dB worst; a plain S2 from 0.57 gives 79.8 dB and fails)
+   * - D4
+     - The plan's example stages (65 and 15 taps) missed its own 90 dB rule (76.6 dB, and
+       62.1 dB at 192 into 48 kHz), and its budget rows and the 48 kHz limit at +1,000
+       ppm were off.
+     - minor
+     - Stages replaced, and the schedule derived with setup, holds and waits: 966 cycles
+       of 1,159 at 96 kHz and 1,156 of 2,358 at 48 kHz.
+     - specification, Decimation, Schedule; bench decimated workloads (``FIGURE busy``)
+   * - D5
+     - The half-band delay can't be taken out of the position: 0.5 ms at F = 4 is about
+       25 ring samples against the kernel's 2-sample lead.
+     - minor
+     - The latency of every case is stated (0.92 to 2.07 ms) and listed in the
+       integration notes.
+     - model ``LatencyTest``
+   * - D6
+     - A passband check at 0.40 of the house rate fails for 176.4 kHz into 96 kHz, where
+       38.4 kHz is 0.435 of the 88.2 kHz ring (-12.1 dB).
+     - minor
+     - The passband is measured below 0.40 of the lower of the house and ring rates.
+     - model ``AliasTest`` (0.0017 dB worst)
+   * - D7
+     - A receiver reset in release 1.0 clears no region, and the only clear wipes all four
+       ports. An F change in mid-pass would run on a half-changed layout.
+     - minor
+     - A per-port clear, started at the house event at which the new F takes effect, and
+       a context restart. Outputs stay zero until the ring is refilled.
+     - model ``RateClassChangeTest``; bench ``reclass``
+
+Release 1.0 as built
+-------------------
+
+Reading release 1.0's reports and open list found four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - From Verilator's random start values the bench failed on seeds 2, 3, 4 and 7. The
+       bench held ``reset_n`` low from time zero with ``spi_cs_n`` high, so the SPI
+       shifter's flops saw no edge of their asynchronous reset and kept their random
+       values until the first CS rise, and the first command read ``ID`` as 0.
+     - minor
+     - The bench holds the chip in test mode for its first picosecond with ``reset_n``
+       high, so every domain reset and the SPI shifter's reset fall with an edge, and
+       MCLK's first edge comes one period later, since an edge at the reset let a bank
+       take a write from the random start of its enable flops. No design fault was
+       found.
+     - ``make bench-random`` in ``make test`` (every bench run from random starts, seeds
+       1 to 16; the old power-up failed 9 of 24 runs on seeds 1 and 2)
+   * - N2
+     - Three SRAM clock pins did not lead the flop mean by 0.15 ns (r21, slow: lane 3
+       -0.047, coefficient bank 1 +0.013, coefficient bank 3 -0.042 ns), because the
+       ECO's balance only delayed taps that led too far.
+     - minor
+     - N2_FIX
+     - N2_COVER
+   * - N3
+     - Release 1.0 was built in two make invocations at two commits whose inputs up to
+       routing were identical, not in one ``make signoff``.
+     - minor
+     - Release 1.1 is one ``make signoff`` from a clean checkout with an empty build
+       folder, then ``signoff run --release`` on that build.
+     - N3_COVER
+   * - N4
+     - Global placement's timing-driven repair stopped on ``RSZ-2008`` whenever its input
+       changed, so the flow kept release 1.0's floorplan around it. The release 1.1
+       netlist stops it again (``u_coef.bank_pipe[4]``).
+     - serious
+     - N4_FIX
+     - N4_COVER

@@ -1045,6 +1045,9 @@ estimate and within the 1.5 x 62,000 ceiling of the size check.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``751886e``, the last change under ``rtl/``, which run r08
-took through the clock tree, routing and sign-off. A later RTL change needs a reason from
-a report, a review or a failing test, named in its commit.
+Release 1.0's RTL was frozen at commit ``751886e``, which run r08 took through the clock
+tree, routing and sign-off, and release 1.0 was built from it. Review case C3 lifted that
+freeze for the decimation of release 1.1. Its RTL passes every bench run at commit
+``906560f``, the decimated runs bit for bit with the model and every run from 16 random
+starts, and is frozen there. A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
