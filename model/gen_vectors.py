@@ -15,8 +15,8 @@ import engine
 import loop_filter
 import prototype
 import vecfile
-from asrc_model import (ADDR_COEF_ADDR, ADDR_COEF_HI, ADDR_COEF_LO, ADDR_CONTROL, ADDR_ID,
-                        ADDR_IRQ_STATUS, ADDR_LOCK_THR, ADDR_POSITION, ADDR_RATE_CLASS, ADDR_RATIO,
+from asrc_model import (ADDR_COEF_ADDR, ADDR_COEF_HI, ADDR_COEF_LO, ADDR_CONTROL, ADDR_ENABLE_COUNT,
+                        ADDR_ID, ADDR_IRQ_STATUS, ADDR_LOCK_THR, ADDR_POSITION, ADDR_RATE_CLASS, ADDR_RATIO,
                         ADDR_STATUS, ADDR_SWITCH_COUNT, CONTROL_RESET, FIELD_TSTAMP, context_address)
 from loop_filter import HOUSE, PORTS
 
@@ -229,10 +229,11 @@ class Scenario:
 
     # Expectations
 
-    def finish(self, last_frame, first_out=1, tail_ps=1_000_000, allow_restart=False, **options):
+    def finish(self, last_frame, first_out=1, tail_ps=1_000_000, allow_restart=False, model=asrc_model.Chip,
+               **options):
         house = self.port_timing(HOUSE)
         self.vector.end = house.edge(last_frame, clocking.FRAME_EDGES - 1) + tail_ps
-        chip = asrc_model.simulate(self.vector, **options)
+        chip = model(self.vector, **options).run()
         if chip.conflicts:
             raise RuntimeError(f"{self.name}: " + "\n".join(chip.conflicts[:10]))
 
@@ -778,6 +779,212 @@ def reclass_frames(chip, port):
     return cleared[-1], refilled[-1]
 
 
+# Ring shrink, return to f = 0, house gap and coefficient accesses
+
+class RegionChip(asrc_model.Chip):
+    # Model run that also keeps the ring slots at every house event, the ring state of
+    # each cleared port and the frames at which a stage was capped
+    def __init__(self, vector, **options):
+        super().__init__(vector, **options)
+        self.ring_slots = {}
+        self.cleared_rings = []
+        self.capped = set()
+        self.current = None
+
+    def house_event(self, stamp, house_count):
+        self.ring_slots[house_count] = [(path.f, path.ring.slot, path.ring.fresh) for path in self.paths]
+        super().house_event(stamp, house_count)
+
+    def clear_port(self, port, factor_log, house_count):
+        ring = self.paths[port].ring
+        self.cleared_rings.append((house_count, port, self.paths[port].f, ring.slot, ring.fresh))
+        super().clear_port(port, factor_log, house_count)
+
+    def decimated_frame(self, port, house_count, *args):
+        self.current = (port, house_count)
+        super().decimated_frame(port, house_count, *args)
+
+    def frame_outcome(self, path, bank, *args):
+        outcome, words = super().frame_outcome(path, bank, *args)
+        if any(outcome[0]):
+            self.capped.add(self.current)
+        return outcome, words
+
+
+def house_event_of(scenario, frame):
+    return next(event for event in scenario.timing().events[HOUSE] if event.frame == frame)
+
+
+def house_event_time(scenario, frame):
+    return scenario.timing().time_of(house_event_of(scenario, frame).timestamp)
+
+
+def coefficient_sweep(scenario, first_frame, offsets, entry):
+    # Each COEF_HI write lands a few cycles before a house event's frame start, at a new
+    # offset every house frame, so that one of them is still being served when the frame
+    # starts. The entries are written back with their own values.
+    h, s = prototype.load_entries()
+    clocks = scenario.timing()
+    scenario.write(ADDR_COEF_ADDR, entry, earliest=house_event_time(scenario, first_frame - 1))
+    for step, offset in enumerate(offsets):
+        target = house_event_of(scenario, first_frame + step).timestamp + offset
+        scenario.write(ADDR_COEF_LO, h[entry + step] & 0xFFFFFFFF, earliest=clocks.time_of(target - 1200))
+        time = round_up(clocks.time_of(target - clocking.SPI_WRITE_LATENCY - 2)
+                        - clocks.spi_last_rise(vecfile.SpiAccess(0, True, 0, 0)))
+        while clocks.write_stamp(vecfile.SpiAccess(time, True, ADDR_COEF_HI, 0)) < target:
+            time += 1000
+        access = scenario.write(ADDR_COEF_HI, s[entry + step] & 0xFFFFFFFF, earliest=time)
+        if clocks.write_stamp(access) != target:
+            raise RuntimeError(f"{scenario.name}: COEF_HI write at {clocks.write_stamp(access)}, wanted {target}")
+
+
+SWEEP_OFFSETS = range(11, 27, 3)
+SHRINK_RATES = [192000, 192000, 192000, 48000]
+
+
+def shrink_ports(scenario, start, house_shift):
+    # The 192 kHz ports run 8 ps a BCLK period fast, so their frames drift slowly ahead
+    # of the house events and away from the snapshots after the house gap
+    periods = [BCLK_PS[192000] - 4] * 3 + [BCLK_PS[48000]] * 2
+    start_ports(scenario, SHRINK_RATES + [48000], start, periods=periods, spacing=20_000)
+    house = scenario.vector.ports[HOUSE]
+    scenario.port(HOUSE, 48000, house.start + house_shift, house.delay)
+
+
+def arrival_lead(scenario, frame):
+    # Cycles from the last 192 kHz frame arrival before a house event to the event
+    clocks = scenario.timing()
+    event = house_event_of(scenario, frame).timestamp
+    return [event - max(arrival.timestamp for arrival in clocks.arrivals[port] if arrival.timestamp <= event)
+            for port in range(3)]
+
+
+def reclass_shrink_build(house_shift, change_frame=None, gap_length=0):
+    scenario = Scenario("reclass_shrink", "ring shrinks from 162 to 134 slots with its write slot beyond "
+                        "the new ring, a port back to f = 0, a house gap, coefficient writes at house events")
+    start = 80_000_000
+    rates = SHRINK_RATES
+    shrink_ports(scenario, start, house_shift)
+
+    # Ports 0 to 2 run at 192 kHz with the 96 kHz class, so f = 1 in the 48 kHz house. The
+    # contexts are preset for that, but RATE_CLASS keeps its reset value at first.
+    for port in range(3):
+        scenario.rate_codes[port] = RATE_CODE[96000]
+    gap_frame = None
+    if change_frame is not None:
+        gap_frame = change_frame + 30
+        scenario.gap(HOUSE, gap_frame, gap_length)
+    # The house gap leaves the house context with unlock errors until it restarts, and
+    # a short ENABLE_COUNT gives the outputs back a few frames later
+    scenario.read(ADDR_ID)
+    scenario.write(ADDR_CONTROL, 0)
+    scenario.write(ADDR_ENABLE_COUNT, 4)
+    for index in range(5):
+        scenario.context(index, scenario.preset_period(index), LOCKED, fields=[2, 3, 8, 9, 11])
+    check_setup_time(scenario, start)
+
+    # House events while a coefficient write is served, every F still 0
+    coefficient_sweep(scenario, 3, SWEEP_OFFSETS, 16)
+    clocks = scenario.timing()
+    classes = scenario.rate_classes(earliest=house_event_time(scenario, 3 + len(SWEEP_OFFSETS)))
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS)
+
+    # The same with ports 0 to 2 decimated and refilling, RUN still 0
+    first = last_frame_after(scenario, scenario.spi_free, 1)
+    coefficient_sweep(scenario, first, SWEEP_OFFSETS, 64)
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN, run=True)
+
+    if change_frame is None:
+        ready = clocks.time_of(clocks.write_stamp(classes)) + refill_time(scenario, 192000, 0)
+        last = last_frame_after(scenario, ready, 4)
+        tone_inputs(scenario, rates, last, 1600)
+        scenario.finish(last, model=RegionChip)
+        return scenario
+
+    # Port 0 to its own class (f = 2, ring 134 slots) and port 1 to the 48 kHz class (f = 0)
+    # in one write between the passes of house event change_frame - 1 and event change_frame
+    before = house_event_of(scenario, change_frame - 1).timestamp
+    scenario.rate_codes[0] = RATE_CODE[192000]
+    scenario.rate_codes[1] = RATE_CODE[48000]
+    change = scenario.rate_classes(earliest=clocks.time_of(before + 1200))
+    if clocks.write_stamp(change) + clocking.LOOP_LATENCY >= house_event_of(scenario, change_frame).timestamp:
+        raise RuntimeError(f"{scenario.name}: no room for the RATE_CLASS write before house event {change_frame}")
+    scenario.context(0, scenario.preset_period(0), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.context(1, scenario.preset_period(1), LOCKED, fields=[2, 3, 8, 9, 11])
+
+    # Receiver reset of port 0 while it refills, so zero frames enter S1
+    running = ALL_CONTEXTS | RUN
+    port0 = scenario.port_timing(0)
+    reset_frame = len(frames_until(port0, house_event_time(scenario, change_frame + 12)))
+    scenario.write(ADDR_CONTROL, running | rx_reset_bit(0), earliest=port0.edge(reset_frame, 70))
+    scenario.write(ADDR_CONTROL, running, earliest=port0.edge(reset_frame + 5, 70))
+
+    # Port 0 refills at about one ring write a house frame
+    last = change_frame + decimation.LAYOUT[2]["ring"][1] + 10
+    tone_inputs(scenario, rates, last, 1600)
+    # Only the house context may restart, on the unlock errors after the gap
+    chip = scenario.finish(last, model=RegionChip, allow_restart=True)
+    restarts = [entry for entry in chip.loop.log if entry[0] in ("stale", "restart")]
+    if any(entry[0] == "stale" or entry[1] != HOUSE or entry[3] != "unlock errors" for entry in restarts):
+        raise RuntimeError(f"{scenario.name}: context goes stale or restarts: {restarts[:4]}")
+    refilled = [frame for frame, port in chip.refills if port == 0 and frame > change_frame]
+    if not refilled or refilled[0] > last - 6:
+        raise RuntimeError(f"{scenario.name}: port 0 refills at {refilled}, too late for frame {last}")
+    scenario.gap_frame = gap_frame
+    return scenario
+
+
+def reclass_shrink_attempt(house_shift):
+    # Slots of port 0's ring without the change, to pick the house event of the change
+    try:
+        provisional = reclass_shrink_build(house_shift)
+    except RuntimeError as error:
+        if "depends on a frame" in str(error) or "end of its clear" in str(error):
+            return None
+        raise
+    slots = provisional.chip.ring_slots
+    candidates = [frame for frame in sorted(slots)
+                  if slots[frame][0][0] == 1 and not slots[frame][0][2] and 136 <= slots[frame][0][1] <= 156]
+
+    # The gap delays one house event by 470 to 560 cycles, so that it sees the frame that
+    # arrived 440 cycles after the event before, and the arrivals stay clear of the snapshots
+    for change_frame in candidates[:2]:
+        for delay in range(470, 560, 6):
+            try:
+                scenario = reclass_shrink_build(house_shift, change_frame, delay * MCLK_PS)
+            except RuntimeError as error:
+                if any(text in str(error) for text in ("no room", "depends on a frame", "reads the input")):
+                    continue
+                raise
+            chip = scenario.chip
+            cleared = [entry for entry in chip.cleared_rings if entry[0] == change_frame and entry[1] == 0]
+            if not cleared or cleared[0][2] != 1 or cleared[0][4] or cleared[0][3] <= 133:
+                raise RuntimeError(f"{scenario.name}: port 0 cleared as {cleared}, not from f = 1 above slot 133")
+            caps = sorted(frame for port, frame in chip.capped if port == 2 and frame >= scenario.gap_frame)
+            if not caps:
+                return None
+            scenario.notes = (f"port 0 ring slot {cleared[0][3]} of 162 at the change (house event {change_frame}), "
+                              f"house gap of {delay} cycles after frame {scenario.gap_frame}, "
+                              f"port 2 capped at house event {caps}")
+            return scenario
+    return None
+
+
+def reclass_shrink():
+    # The house starts so that the 192 kHz frames arrive 160 cycles before its events around
+    # the gap. A house start one port frame later changes the parity of the count at the events.
+    probe = Scenario("probe", "")
+    shrink_ports(probe, 80_000_000, 0)
+    lead = min(arrival_lead(probe, 118))
+    for frames in range(2):
+        shift = ((160 - lead) % 600 + 600 * frames) * MCLK_PS
+        scenario = reclass_shrink_attempt(shift)
+        if scenario is not None:
+            print(f"reclass_shrink: {scenario.notes}")
+            return scenario
+    raise RuntimeError("reclass_shrink: no house start gives a cap clear of the snapshots")
+
+
 SCENARIOS = {
     "workload": workload,
     "bwswitch": bwswitch,
@@ -794,6 +1001,7 @@ SCENARIOS = {
     "workload_dec44": workload_dec44,
     "decimated_wrap": decimated_wrap,
     "reclass": reclass,
+    "reclass_shrink": reclass_shrink,
 }
 
 
