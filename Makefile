@@ -31,7 +31,7 @@ ORFS = $(ORFS_BASE) NUM_CORES=$(NUM_CORES)
 SYNTH_INPUTS = $(VERILOG_FILES) constraints/akeley_asrc_flow.sdc flow/synth_keep.tcl flow/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan_size.py flow/pad_ring.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/macro_place.tcl flow/regions.tcl flow/rows.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/global_place_pre.tcl flow/regions_off.tcl flow/scan_stitch.tcl flow/read_registers.tcl \
+PLACE_INPUTS = flow/rebuffer_chains.tcl flow/global_place_pre.tcl flow/regions_off.tcl flow/scan_stitch.tcl flow/read_registers.tcl \
 	flow/place_repair.tcl
 
 .PHONY: synth floorplan place early check-floorplan check-floorplan-fails ci-flow ci-flow-fails FORCE
@@ -237,7 +237,7 @@ early-placed:
 	signoff run signoff/akeley_asrc.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_EARLY_OUT)
 
 # Clock tree, routing and GDS
-CTS_INPUTS = flow/cts_clocks.tcl flow/cts_repair.tcl flow/set_rc.tcl
+CTS_INPUTS = flow/rebuffer_chains.tcl flow/cts_clocks.tcl flow/cts_repair.tcl flow/set_rc.tcl
 ROUTE_INPUTS = flow/global_route_layers.tcl flow/global_route_post.tcl
 FILL_INPUTS = flow/eco.tcl flow/eco_clock.tcl
 FINAL_INPUTS = flow/final_names.tcl

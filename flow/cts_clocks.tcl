@@ -394,10 +394,16 @@ proc ::clock_tree_synthesis {args} {
     repair_design
     ::detailed_placement
 
+    # The builder copies the driver of a clock net whose sinks lie far apart,
+    # and in run r23 it copied the house clock's test mux for the house reset
+    # synchronizer at the core centre. The copy's output has no clock of the
+    # SDC, so MCLK reached those two flops in the func mode of the flow. The
+    # builder leaves a fixed driver alone, so the test muxes are made firm.
     set nets [concat mclk_root $::akeley_gated_nets]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match {u_core.u_mux_*} [$inst getName]]} {
             lappend nets [[[$inst findITerm X] getNet] getName]
+            $inst setPlacementStatus FIRM
         }
     }
     ::clock_tree_synthesis_stock {*}$args -no_obstruction_aware \

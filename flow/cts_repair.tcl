@@ -11,7 +11,16 @@ foreach corner {slow fast} {
         [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
 
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+
+# Run r23 left a chain of 36 rebuffer cells on the divider's remainder path
+# here, 2.1 ns short, so chains are taken out as after placement.
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+if {[remove_rebuffer_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split" -repair_tns 100 \
+        -setup_margin 0.0 -verbose
+}
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 
 detailed_placement
