@@ -20,7 +20,11 @@ against 0.6. r20 is the ECO with the MCLK balance (``flow/eco_clock.tcl``) on r1
 database, judged by ``signoff run --only slack,electrical,clocks,routing``
 (``r20_clock.rst``). r21 is the release build: a clean build whose routing equals r19's,
 with the balance in its ECO; ``SIGNOFF PASS`` with ``--record`` and with ``--release``
-(``r21_signoff.txt``), and every own check passes.
+(``r21_signoff.txt``), and every own check passes. r23 is the first build of release
+1.1's decimation RTL, stopped in global routing after the tree step read -2.640 ns and
+-1.892 ns on the flow's estimates; r24 is the tree step again on its placement with the
+test muxes firm and the rebuffer chains taken out (``r23_decimation_flow.rst``). Their
+slack is the flow's, on placement estimates, and r23's area is synthesis's cell count.
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -46,6 +50,8 @@ r18    751886e / edca86f           GDS          +0.146      0           +0.015  
 r19    751886e / 072cb56           GDS          +0.146      0           +0.015    0         0      1,194,860
 r20    751886e / e4cad98 (r19)     ECO routed   +0.172      0           +0.045    0         --     --
 r21    751886e / 59b937c           GDS          +0.172      0           +0.045    0         0      1,194,871
+r23    906560f / 906560f           tree         -2.640      --          -1.892    --        --     73,993 cells
+r24    906560f / r23 placement     tree         -1.899      --          +0.064    --        --     --
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -57,12 +63,14 @@ run    commit    bench  lines      branches    mutants (all)    mutants (control
 m01    c99514c   12/12  99.4%      98.0%       19/30            18/20
 m02    76a0502   12/12  99.4%      98.4%       26/30            19/20
 m03    wt 15:26  12/12  --         --          26/30            20/20
+m04    906560f   12/12  99.80%     99.56%      26/30            19/20
 =====  ========  =====  =========  ==========  ===============  ================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``m01_mutants.rst`` (m01 and m02), ``m03_mutants.rst``.
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r23_decimation_flow.rst`` (r23 and r24), ``m01_mutants.rst`` (m01 and
+m02), ``m03_mutants.rst``, ``m04_mutants.rst``.
 The pictures ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
 after the tree) and ``routed.png`` (r21) are drawn by ``scripts/layout_picture.py``.
