@@ -1050,4 +1050,5 @@ tree, routing and sign-off, and release 1.0 was built from it. Review case C3 li
 freeze for the decimation of release 1.1. Its RTL passes every bench run at commit
 ``906560f``, the decimated runs bit for bit with the model and every run from 16 random
 starts, and is frozen there. A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit.
+a failing test, named in its commit. The one made since registers the ``lock`` outputs,
+for run r24's report of ``lock[3]`` 1.58 ns short with its flop 2.85 mm from the pad.

@@ -65,3 +65,36 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 921 "Read registers: [llength $buffers] output buffers removed, $moved registers moved to their pins, $other other loads."
+
+# Lock registers at their pads
+# Each lock flag leaves through a register of its own, and the pad takes 4.8 ns
+# into the board's 10 pF, so the register moves to the core edge straight in
+# from its pad with any buffer between them removed (run r24: lock[3] 2.85 mm
+# from its pad, -1.58 ns).
+set core [$block getCoreArea]
+set lock_buffers {}
+set lock_registers {}
+foreach port {0 1 2 3} {
+    set pad [$block findInst pad_lock_$port]
+    set net [[$pad findITerm c2p] getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        lappend lock_buffers [[$driver getInst] getName]
+        set driver [[[$driver getInst] findITerm A] getNet]
+        set driver [$driver getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+        utl::error FLW 923 "lock\[$port\] is not driven by a register."
+    }
+    lappend lock_registers [list [$driver getInst] $pad]
+}
+if {[llength $lock_buffers] > 0} {
+    remove_buffers {*}$lock_buffers
+}
+foreach pair $lock_registers {
+    lassign $pair register pad
+    lassign [[$pad findITerm c2p] getAvgXY] found pin_x pin_y
+    set y [expr {$pin_y < [$core yMin] ? [$core yMin] + $inset : [$core yMax] - $inset}]
+    $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+}
+utl::info FLW 922 "Lock registers: [llength $lock_buffers] buffers removed, [llength $lock_registers] registers moved to their pads."

@@ -160,7 +160,17 @@ module asrc_core
     .ctx_track    (ctx_track)
   );
 
-  assign lock = ctx_track[PORTS-1:0];
+  // Lock flags
+  // Each bit leaves through a register of its own, which the flow places at its pad,
+  // because the loop filter can lie 2.8 mm from the south pads and the pad takes
+  // 4.8 ns into the board's 10 pF.
+  always_ff @(posedge mclk or negedge mclk_rst_n) begin
+    if (!mclk_rst_n) begin
+      lock <= '0;
+    end else begin
+      lock <= ctx_track[PORTS-1:0];
+    end
+  end
 
   // Receivers
   logic [PORTS-1:0]                                 rx_valid;
