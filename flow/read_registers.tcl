@@ -66,35 +66,34 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 921 "Read registers: [llength $buffers] output buffers removed, $moved registers moved to their pins, $other other loads."
 
-# Lock registers at their pads
-# Each lock flag leaves through a register of its own, and the pad takes 4.8 ns
-# into the board's 10 pF, so the register moves to the core edge straight in
-# from its pad with any buffer between them removed (run r24: lock[3] 2.85 mm
-# from its pad, -1.58 ns).
+# Status registers at their pads
+# The lock flags and the SPI interrupt each leave through a register of their
+# own, and a pad takes 4.8 ns into the board's 10 pF, so each register moves to
+# the core edge nearest its pad with any buffer between them removed (run r24:
+# lock[3] 2.85 mm from its pad, -1.58 ns; spi_irq -0.44 ns at global route).
 set core [$block getCoreArea]
-set lock_buffers {}
-set lock_registers {}
-foreach port {0 1 2 3} {
-    set pad [$block findInst pad_lock_$port]
-    set net [[$pad findITerm c2p] getNet]
-    set driver [$net getFirstOutput]
+set status_buffers {}
+set status_registers {}
+foreach name {pad_lock_0 pad_lock_1 pad_lock_2 pad_lock_3 pad_spi_irq} {
+    set pad [$block findInst $name]
+    set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
     while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-        lappend lock_buffers [[$driver getInst] getName]
-        set driver [[[$driver getInst] findITerm A] getNet]
-        set driver [$driver getFirstOutput]
+        lappend status_buffers [[$driver getInst] getName]
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
     if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
-        utl::error FLW 923 "lock\[$port\] is not driven by a register."
+        utl::error FLW 923 "$name is not driven by a register."
     }
-    lappend lock_registers [list [$driver getInst] $pad]
+    lappend status_registers [list [$driver getInst] $pad]
 }
-if {[llength $lock_buffers] > 0} {
-    remove_buffers {*}$lock_buffers
+if {[llength $status_buffers] > 0} {
+    remove_buffers {*}$status_buffers
 }
-foreach pair $lock_registers {
+foreach pair $status_registers {
     lassign $pair register pad
     lassign [[$pad findITerm c2p] getAvgXY] found pin_x pin_y
-    set y [expr {$pin_y < [$core yMin] ? [$core yMin] + $inset : [$core yMax] - $inset}]
-    $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
 }
-utl::info FLW 922 "Lock registers: [llength $lock_buffers] buffers removed, [llength $lock_registers] registers moved to their pads."
+utl::info FLW 922 "Status registers: [llength $status_buffers] buffers removed, [llength $status_registers] registers moved to their pads."
