@@ -5,9 +5,10 @@
 # that ran 0.26 ns late, and the SRAM clocks of lane 1 and coefficient bank 0
 # led the flop mean by 0.29 and 0.27 ns, where the plan asks 0.15. The tree's
 # estimates at placement do not see either. Here each late gate is moved to a
-# tree net that brings its flops near the mean, and each SRAM tap buffer that
-# leads too far is given the cell that brings its pin closest to the plan's
-# lead. Both are read on the slow corner, where the skew is set.
+# tree net that brings its flops near the mean. An SRAM tap that leads too
+# far is given the cell that brings its pin closest to the plan's lead, and
+# one that leads too little is fed from an earlier tree net. All of it is read
+# on the slow corner, where the skew is set.
 
 # Latest flop group allowed above the flop mean, and the SRAM lead of the plan
 set ::eco_clock_window 0.15
@@ -19,7 +20,13 @@ set ::eco_clock_wire 0.00015
 # A clock net keeps IHP's fanout limit of 8
 set ::eco_clock_fanout 8
 set ::eco_clock_reach 250.0
-set ::eco_sram_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set ::eco_sram_reach 600.0
+# A tap's feed runs 300 to 600 um, where r22's extracted tree read 0.075 to
+# 0.09 ps a um. The slew at the end of such a wire slows the tap too (lane 3's
+# buf_16 by 0.027 ns over 516 um), which a trial does not see.
+set ::eco_sram_wire 0.00008
+set ::eco_sram_tap_wire 0.00013
+set ::eco_sram_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 proc eco_clock_loads {net} {
     set count 0
@@ -160,37 +167,147 @@ proc eco_clock_gates {mean gates} {
     return $moved
 }
 
-proc eco_clock_srams {mean} {
+# Earlier feed for an SRAM tap that leads too little
+# The tree step picks the taps' feeds on placement estimates, and in run r21
+# three taps came level with the flop mean. The tap's own input net and every
+# ungated tree net within reach are weighed in two ways: the pin takes the net
+# and the tap goes, which saves the tap's delay (a second tap in a chain goes
+# this way), or the tap's input moves there with each tap cell in turn, the
+# delay cells letting a tap sit on the gates' earlier tree. A trial is timed
+# on the extracted view, where the new wire has no parasitics yet, so its
+# estimate adds the wire at the rate measured on the tree. Leaf nets are left
+# out, because a long wire there would delay their flops. The way that lands
+# nearest the plan's lead is taken, and only if it lands within the window.
+proc eco_clock_sram_feed {sram tap lead mean} {
     set db [ord::get_db]
+    set pin [$sram findITerm A_CLK]
+    set input [$tap findITerm A]
+    set old [$input getNet]
+    set cell [[$tap getMaster] getName]
+    set input_xy [$input getAvgXY]
+    set pin_xy [$pin getAvgXY]
+
+    set feed [eco_clock_driver $old]
+    set feed_xy [$feed getAvgXY]
+    set distance [expr {(abs([lindex $feed_xy 1] - [lindex $pin_xy 1]) + abs([lindex $feed_xy 2] - [lindex $pin_xy 2])) / 1000.0}]
+    set best [list $old $pin $cell $distance [expr {$mean - [eco_clock_arrival $feed] - $distance * $::eco_sram_wire}]]
+
+    foreach candidate [eco_clock_candidates] {
+        lassign $candidate net x y arrival
+        if {$net eq $old || [string match *leaf* [$net getName]]} {
+            continue
+        }
+        set distance [expr {(abs($x - [lindex $pin_xy 1]) + abs($y - [lindex $pin_xy 2])) / 1000.0}]
+        set estimate [expr {$mean - $arrival - $distance * $::eco_sram_wire}]
+        if {$distance <= $::eco_sram_reach && abs($estimate - $::eco_sram_lead) < abs([lindex $best 4] - $::eco_sram_lead)} {
+            set best [list $net $pin $cell $distance $estimate]
+        }
+        set distance [expr {(abs($x - [lindex $input_xy 1]) + abs($y - [lindex $input_xy 2])) / 1000.0}]
+        if {$distance > $::eco_sram_reach || $mean - $arrival < $::eco_sram_lead} {
+            continue
+        }
+        $input disconnect
+        $input connect $net
+        foreach trial $::eco_sram_cells {
+            $tap swapMaster [$db findMaster $trial]
+            set estimate [expr {$mean - [eco_clock_arrival $pin] - $distance * $::eco_sram_tap_wire}]
+            if {abs($estimate - $::eco_sram_lead) < abs([lindex $best 4] - $::eco_sram_lead)} {
+                set best [list $net $input $trial $distance $estimate]
+            }
+        }
+        $tap swapMaster [$db findMaster $cell]
+        $input disconnect
+        $input connect $old
+    }
+
+    lassign $best net iterm trial distance estimate
+    if {abs($estimate - $::eco_sram_lead) > $::eco_sram_spread} {
+        utl::warn FLW 947 [format "ECO clock: %s, lead %.3f ns, has no tree net in reach that brings it within %.2f ns of the plan's lead (nearest %.3f on %s)." \
+            [$sram getName] $lead $::eco_sram_spread $estimate [$net getName]]
+        return 0
+    }
+    if {$iterm eq $pin} {
+        set way "tap [$tap getName] removed, pin on [$net getName]"
+        eco_clock_remove_tap $tap
+        $pin connect $net
+        eco_clock_drop_idle $old
+    } else {
+        set way "tap [$tap getName] $trial from [$old getName] to [$net getName]"
+        $tap swapMaster [$db findMaster $trial]
+        $input disconnect
+        $input connect $net
+        eco_clock_drop_idle $old
+    }
+    utl::info FLW 946 [format "ECO clock: %s %s (%.0f um), lead %.3f ns, estimated %.3f (plan %.2f)." \
+        [$sram getName] $way $distance $lead $estimate $::eco_sram_lead]
+    return 1
+}
+
+# A tap buffer and its output net go together
+proc eco_clock_remove_tap {tap} {
+    set net [[$tap findITerm X] getNet]
+    odb::dbInst_destroy $tap
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# The first tap of a chain is left without a load when the second moves
+proc eco_clock_drop_idle {net} {
+    set driver [eco_clock_driver $net]
+    if {[eco_clock_loads $net] == 0 && $driver ne "NULL" && [string match mclk_sram_tap_* [[$driver getInst] getName]]} {
+        set input [[[$driver getInst] findITerm A] getNet]
+        eco_clock_remove_tap [$driver getInst]
+        eco_clock_drop_idle $input
+    }
+}
+
+# Tap cell that brings the pin nearest the plan's lead, timed on the extracted
+# view. A small cell can be the faster tap too, since a buf_16's input loads
+# the long feed wire.
+proc eco_clock_tap_cell {sram tap mean} {
+    set db [ord::get_db]
+    set pin [$sram findITerm A_CLK]
+    set best [[$tap getMaster] getName]
+    set best_lead [expr {$mean - [eco_clock_arrival $pin]}]
+    foreach cell $::eco_sram_cells {
+        $tap swapMaster [$db findMaster $cell]
+        set trial [expr {$mean - [eco_clock_arrival $pin]}]
+        if {abs($trial - $::eco_sram_lead) < abs($best_lead - $::eco_sram_lead)} {
+            set best $cell
+            set best_lead $trial
+        }
+    }
+    $tap swapMaster [$db findMaster $best]
+    return $best_lead
+}
+
+proc eco_clock_srams {mean} {
     set changed 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} {
             continue
         }
         set pin [$inst findITerm A_CLK]
-        set driver [eco_clock_driver [$pin getNet]]
-        set tap [$driver getInst]
+        set tap [[eco_clock_driver [$pin getNet]] getInst]
         set first [[$tap getMaster] getName]
         set lead [expr {$mean - [eco_clock_arrival $pin]}]
-        if {$lead <= $::eco_sram_lead + $::eco_sram_spread} {
+        if {abs($lead - $::eco_sram_lead) <= $::eco_sram_spread} {
             continue
         }
-        set best $first
-        set best_lead $lead
-        foreach cell $::eco_sram_cells {
-            $tap swapMaster [$db findMaster $cell]
-            set trial [expr {$mean - [eco_clock_arrival $pin]}]
-            if {abs($trial - $::eco_sram_lead) < abs($best_lead - $::eco_sram_lead)} {
-                set best $cell
-                set best_lead $trial
-            }
-        }
-        $tap swapMaster [$db findMaster $best]
+        set best_lead [eco_clock_tap_cell $inst $tap $mean]
+        set best [[$tap getMaster] getName]
         if {$best ne $first} {
             incr changed
         }
         utl::info FLW 943 [format "ECO clock: %s tap %s %s to %s, lead %.3f to %.3f ns (plan %.2f)." \
             [$inst getName] [$tap getName] $first $best $lead $best_lead $::eco_sram_lead]
+        if {$best_lead < $::eco_sram_lead - $::eco_sram_spread} {
+            incr changed [eco_clock_sram_feed $inst $tap $best_lead $mean]
+        }
     }
     return $changed
 }
