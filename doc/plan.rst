@@ -934,8 +934,9 @@ a gated flop sees the gate and its small tree on top, the register tree's root g
 buffers in front until the mean arrivals of gated and free flops agree. Each SRAM clock
 pin gets a buffer beside it, fed from the tree net whose arrival puts it nearest the lead
 ahead of the flop mean. The routed pins came 0.03 to 0.12 ns further ahead than the
-placement estimate of that step (run r11), so the step aims at 0.08 ns to land near 0.15. Run r08 measured 0.49 ns of skew and 3.13 ns of insertion this
-way.
+placement estimate of that step (run r11), so the step aims at 0.08 ns to land near 0.15.
+That is an estimate only: on run r22's routed chip the taps led by 0.086 to 0.197 ns. Run
+r08 measured 0.49 ns of skew and 3.13 ns of insertion this way.
 
 The placement estimates of that step miss what routing adds. Run r19's routed chip,
 extracted as sign-off extracts it, read 0.663 ns of skew: the flops of two loop-filter
@@ -944,8 +945,16 @@ the SRAM clocks of lane 1 and coefficient bank 0 led the mean by 0.29 and 0.27 n
 ECO on the routed chip therefore balances the tree once more on the extracted view
 (``flow/eco_clock.tcl``): a gate copy whose flops come more than 0.15 ns after the mean
 moves to the ungated tree net within 250 um, with room under the fanout limit, that
-brings them nearest the mean; and an SRAM tap that leads by more than 0.20 ns gets the
-buffer or delay cell that brings its pin nearest the 0.15 ns lead.
+brings them nearest the mean. An SRAM tap outside the window of 0.10 to 0.20 ns first
+gets the buffer or delay cell that brings its pin nearest the 0.15 ns lead. If the pin
+still leads by less than 0.10 ns, the tap is fed from earlier in the tree: the pin takes
+the tap's own input net, or an ungated tree net within 600 um, and the tap goes, or the
+tap moves to such a net with whichever buffer or delay cell fits. Each way is timed on
+the extracted view with the new wire added (0.08 ps a um to a pin and 0.13 ps a um to a
+tap input, read on run r22's tree), and the one nearest 0.15 ns is taken if it lands
+within the window. In run r22 this brought lane 3 from 0.086 to 0.187 ns, on a delay cell
+fed from the tree of the clock gates, and coefficient bank 1 from 0.098 to 0.133 ns, with
+0.445 ns of skew.
 
 Hold at the SRAM inputs
 -----------------------

@@ -20,7 +20,9 @@ against 0.6. r20 is the ECO with the MCLK balance (``flow/eco_clock.tcl``) on r1
 database, judged by ``signoff run --only slack,electrical,clocks,routing``
 (``r20_clock.rst``). r21 is the release build: a clean build whose routing equals r19's,
 with the balance in its ECO; ``SIGNOFF PASS`` with ``--record`` and with ``--release``
-(``r21_signoff.txt``), and every own check passes. r23 is the first build of release
+(``r21_signoff.txt``), and every own check passes. r22 is 81e4c0d built from an empty
+folder with the three flow files of 9e87982 and 791d810 (``r22_flow_fixes.rst``) up to
+the final report, judged by ``signoff run --only slack,clocks``. r23 is the first build of release
 1.1's decimation RTL, stopped in global routing after the tree step read -2.640 ns and
 -1.892 ns on the flow's estimates; r24 is the tree step again on its placement with the
 test muxes firm and the rebuffer chains taken out (``r23_decimation_flow.rst``). Their
@@ -50,6 +52,7 @@ r18    751886e / edca86f           GDS          +0.146      0           +0.015  
 r19    751886e / 072cb56           GDS          +0.146      0           +0.015    0         0      1,194,860
 r20    751886e / e4cad98 (r19)     ECO routed   +0.172      0           +0.045    0         --     --
 r21    751886e / 59b937c           GDS          +0.172      0           +0.045    0         0      1,194,871
+r22    751886e / 81e4c0d +         final        -0.128      -0.128      +0.037    0         --     1,192,406
 r23    906560f / 906560f           tree         -2.640      --          -1.892    --        --     73,993 cells
 r24    906560f / r23 placement     tree         -1.899      --          +0.064    --        --     --
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
@@ -70,7 +73,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r23_decimation_flow.rst`` (r23 and r24), ``m01_mutants.rst`` (m01 and
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 and r24), ``m01_mutants.rst`` (m01 and
 m02), ``m03_mutants.rst``, ``m04_mutants.rst``.
 The pictures ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
 after the tree) and ``routed.png`` (r21) are drawn by ``scripts/layout_picture.py``.
