@@ -104,21 +104,30 @@ Open, and known limits of release 1.0:
 * A port that runs faster than the house aliases, because the prototype's cut-off
   follows the input rate. The specification states the limitation (review case C3), and
   a decimation stage is the planned fix.
-* Three SRAM clock pins do not lead the flop mean by the plan's 0.15 ns: lane 3
+* Three SRAM clock pins do not lead the flop mean by the plan's 0.15 ns in r21: lane 3
   (-0.045 ns), coefficient bank 1 (+0.010) and coefficient bank 3 (-0.039), on the flow's
-  extraction in r21. Each is one `sg13g2_buf_16` fed from the seventh level of the
-  register tree. The ECO's balance only delays taps that lead too far; feeding these
-  three from an earlier tree net is not done. Hold into and out of the banks is met
-  (`slack`), and the skew includes them.
+  extraction. The ECO's balance now also brings a tap that leads by less than 0.10 ns
+  forward, with another cell, an earlier tree net or the tap removed (`flow/eco_clock.tcl`,
+  791d810), which release 1.0 does not have. In run r22, release 1.0's RTL with this change
+  and the placement fix below (`runs/r22_flow_fixes.rst`), `make clock-report` read every
+  SRAM lead between 0.099 and 0.197 ns at slow, lane 3 brought from 0.086 to 0.187 and
+  coefficient bank 1 from 0.098 to 0.133, with 0.445 ns of skew, 2.913 ns of insertion and
+  hold at the banks +0.037 ns (fast). Coefficient bank 3 ends 1 ps short of the window.
+  r22 also missed setup by 0.128 ns on the SPI read path after the ECO's reroute, so it is
+  not signed off.
 * The cell count is 1.7 times the 31,000 of the estimate, almost all of it in the loop
   filter (see `doc/plan.rst`, Cell count and LANES).
 * Mutants 0, 7, 9 and 13 survive. Each needs an input that the specification forbids or
   leaves undefined (`runs/m03_mutants.rst`).
-* Global placement's timing-driven repair stops on some nets (`RSZ-2008`, wire step
-  options empty) whenever its input changes. The flow leaves the scan and test mode nets
-  out of it (`flow/global_place_pre.tcl`), keeps the floorplan of run r14, and makes its
-  later changes to the rows and tie cells after global placement (`runs/r15_eco.rst`).
-  Placing without the timing-driven repair ended 0.8 ns short (run r15).
+* Global placement's timing-driven repair stopped on `RSZ-2008` (wire step options empty)
+  whenever its input changed. The cause is the fences. The placer clamps fenced cells that
+  their wires pull outside onto the fence's corners, and the resizer's rebuffering cannot
+  buffer between loads on one point, so more than 8 loads of a net there leave it without
+  a solution. The flow now leaves every net with more than 8 loads in one fence out of that
+  repair and buffers them after global placement (347 nets, 9e87982). Run r22 placed
+  through both timing-driven iterations at +0.08 ns, against +0.13 ns for release 1.0's
+  flow on the same input. The rows are still trimmed after global placement, although the
+  trim could now move back to the floorplan.
 * The ECO (`flow/eco.tcl`) removes every signal wire and routes the chip again, because
   the detailed router could not reroute only the changed nets (660,000 violations in
   its first pass, and `DRT-1010` on its own wires into bank and pad pins). This adds
