@@ -399,19 +399,29 @@ Reading release 1.0's reports and open list found four more cases.
        -0.047, coefficient bank 1 +0.013, coefficient bank 3 -0.042 ns), because the
        ECO's balance only delayed taps that led too far.
      - minor
-     - N2_FIX
-     - N2_COVER
+     - The ECO's balance also brings a tap that leads by less than 0.10 ns forward, with
+       another cell, an earlier tree net or the tap removed, estimated on the same
+       extracted view.
+     - ``make clock-report`` on run r22 (release 1.0's netlist): every SRAM lead 0.099
+       to 0.197 ns at slow, coefficient bank 3 1 ps short of the window; not yet run on
+       release 1.1's netlist
    * - N3
      - Release 1.0 was built in two make invocations at two commits whose inputs up to
        routing were identical, not in one ``make signoff``.
      - minor
      - Release 1.1 is one ``make signoff`` from a clean checkout with an empty build
        folder, then ``signoff run --release`` on that build.
-     - N3_COVER
+     - open: the release 1.1 build has not been made yet
    * - N4
      - Global placement's timing-driven repair stopped on ``RSZ-2008`` whenever its input
        changed, so the flow kept release 1.0's floorplan around it. The release 1.1
        netlist stops it again (``u_coef.bank_pipe[4]``).
      - serious
-     - N4_FIX
-     - N4_COVER
+     - The placer clamps every fenced cell that its wires pull out of the fence onto the
+       fence's edge, so loads pulled past a corner share one point, and the resizer's
+       rebuffering, which puts buffers only on wires, finds no solution when more loads
+       of one net share a point than the fanout limit of 8. Every net with more than 8
+       loads in one fence is left out of the repair inside global placement and
+       buffered by the repair after it.
+     - runs r22 (release 1.0's netlist) and r23 (release 1.1's netlist, 361 nets left
+       out), both placed without ``RSZ-2008``

@@ -7,18 +7,48 @@ the house word clock with a time-shared third-order loop filter (50 Hz while acq
 2 Hz once locked), and converts all 16 channels to the house rate with a 128-tap,
 32-phase polyphase filter on four MAC lanes. Coefficients and the loop state are
 loaded over SPI. The chip is one flat level, `akeley_asrc`, with eight 512x64 SRAMs in
-a 64-pad ring with seal ring and fill.
+a 64-pad ring with seal ring and fill. Release 1.1 adds half-band decimation ahead of the
+polyphase filter for ports faster than the house, so that they no longer alias.
 
-![Routed layout, run r21: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed.png)
+![Routed layout of release 1.0, run r21: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed.png)
 
-**Status: release 1.0, signed off.** Run r21, built from an empty build folder, ended
-`SIGNOFF PASS` in `signoff run signoff/akeley_asrc.toml --release` (30 checks passed,
-`lock` and `record` among them; `signoff/pending` is empty), and every one of the project's own
-checks passed on the same final database. Release 1.0 is that build: its design and
-flow are commit 59b937c, and the release run was made at dd219d6, which adds only the
-run's record (`runs/signoff.csv`).
+**Status: release 1.0 is signed off, and release 1.1 is in progress.** Release 1.0 is
+run r21, built from an empty build folder, which ended `SIGNOFF PASS` in `signoff run
+signoff/akeley_asrc.toml --release` (30 checks passed, `lock` and `record` among them;
+`signoff/pending` was empty), with every one of the project's own checks passing on the
+same final database. Its design and flow are commit 59b937c, and the release run was
+made at dd219d6, which adds only the run's record (`runs/signoff.csv`). To rebuild it,
+check out 59b937c and run `make signoff` from an empty build folder.
 
-## Targets
+Release 1.1 closes review case C3. Its specification (`doc/plan.rst`, Decimation), the
+reference model, the RTL and the testbench are done and pass their checks at the commit
+given below; its layout has been taken through placement and the clock tree only, so
+none of its layout targets is measured yet and it is not signed off.
+
+## Release 1.1 so far
+
+A port whose rate class is above the house's is decimated by 2 or 4 by half-band stages
+(S2 with 87 taps, and S1 with 23 ahead of it at 4) that run on the MAC lanes and write
+their results back into the lane's own sample bank, so no memory is added. The model and
+RTL figures below are from the model tests, the sign-off command's function checks
+(`signoff run --only lock,design,bench,coverage,mutants`) and the bench's own runs at
+commit 400934a; the flow figures are from runs r23 and r24 (`runs/r23_decimation_flow.rst`).
+
+| Item | Figure | From |
+|---|---|---|
+| Alias rejection, twelve decimated pairs of rates | 92.04 dB worst, against 90 | model `AliasTest` |
+| Passband below 0.40 of the lower of house and ring rate | within 0.0017 dB, against 0.1 | model `AliasTest` |
+| Latency of a decimated port | 0.92 ms (192 into 96 kHz) to 2.07 ms (176.4 into 44.1 kHz) | model `LatencyTest`, specification |
+| Decimated workloads, 16 channels, 64 frames | no overrun, no dropped frame, bit for bit | bench `workload_dec` |
+| Engine busy per house frame (`FIGURE busy`) | 764 of 1,159 cycles at 96 kHz, 1,020 of 2,570 at 44.1 kHz | bench `workload_dec` (`make bench-random`) |
+| Workload at 192 kHz (`FIGURE cycles`) | 39,168 cycles, against 50,000 | bench `workload` |
+| Random starts | 192 of 192 runs (12 runs, seeds 1 to 16) | `make bench-random` |
+| Coverage | 99.80% lines, 99.56% branches | `coverage`, run m04 |
+| Mutants | 26 of 30 (all), 19 of 20 (control) | `mutants`, run m04 |
+| Cells at synthesis | 73,993 against release 1.0's 65,495, the growth almost all in the scheduler | run r23 |
+| Setup and hold after the tree, flow estimates | -1.899 ns (the `lock` outputs), +0.064 ns | run r24 |
+
+## Targets of release 1.0
 
 Run r21: a clone of dcd39fe with an empty build folder ran `make route` (synthesis to
 detailed routing); the clone then moved to 59b937c, whose changes touch only the fill
@@ -79,11 +109,16 @@ skew from 0.633 ns in r19 to 0.429 ns); routing with no violation, open or short
 with seal ring and fill; LVS; setup and hold in both modes at all three corners; the IR
 drop from all sixteen core pads; the scan shift through all four chains of the final
 database; the hand-off views; `runs/signoff.csv`, written by the `--record` run of r21;
-and release 1.0 (`signoff run --release`, r21).
+and release 1.0 (`signoff run --release`, r21). For release 1.1: the specification's
+Decimation section with its review (D1 to D7 in `doc/design_review.rst`), the model with
+its alias, passband, latency, count-wrap and rate-change tests, the decimation RTL, the
+decimated bench runs, coverage and mutants at the command's bars, the bench's power-up
+from random starts (review case N1), global placement's repair without `RSZ-2008` (N4)
+and the two faults of the tree step found in run r23.
 
 Every run of the bench also passes from Verilator's random start values
 (`+verilator+rand+reset+2`) with seeds 1 to 16, on the RTL of release 1.0 and on that of
-commit 02b3014, which adds decimation. These are the twelve runs of `design.json` and any
+release 1.1 (commit 400934a, 192 of 192 runs). These are the twelve runs of `design.json` and any
 `[[extra_bench]]` run of the same bench (none at present), and `make test` plays them
 (`make bench-random`). The seed also changes the bench's random fill of the SRAMs. A flop
 whose asynchronous reset is already low at time zero keeps its start value in the
@@ -99,35 +134,45 @@ are two-valued and cover the RTL only. X propagation is left to the four-state r
 check and the netlist to the command's `gatesim`, which `make test` does not run. Later
 resets in a run start from the state the run reached, not from random values.
 
-Open, and known limits of release 1.0:
+Open in release 1.1, and known limits:
 
-* A port that runs faster than the house aliases, because the prototype's cut-off
-  follows the input rate. The specification states the limitation (review case C3), and
-  a decimation stage is the planned fix.
-* Three SRAM clock pins do not lead the flop mean by the plan's 0.15 ns in r21: lane 3
-  (-0.045 ns), coefficient bank 1 (+0.010) and coefficient bank 3 (-0.039), on the flow's
-  extraction. The ECO's balance now also brings a tap that leads by less than 0.10 ns
-  forward, with another cell, an earlier tree net or the tap removed (`flow/eco_clock.tcl`,
-  791d810), which release 1.0 does not have. In run r22, release 1.0's RTL with this change
-  and the placement fix below (`runs/r22_flow_fixes.rst`), `make clock-report` read every
-  SRAM lead between 0.099 and 0.197 ns at slow, lane 3 brought from 0.086 to 0.187 and
-  coefficient bank 1 from 0.098 to 0.133, with 0.445 ns of skew, 2.913 ns of insertion and
-  hold at the banks +0.037 ns (fast). Coefficient bank 3 ends 1 ps short of the window.
-  r22 also missed setup by 0.128 ns on the SPI read path after the ECO's reroute, so it is
-  not signed off.
-* The cell count is 1.7 times the 31,000 of the estimate, almost all of it in the loop
-  filter (see `doc/plan.rst`, Cell count and LANES).
+* Release 1.1's layout is not closed, so none of its layout targets is measured and it
+  is not signed off. Run r23 (the decimation netlist from an empty build folder) found
+  two faults in the tree step, a copied test clock mux and a chain of rebuffer cells,
+  both fixed in the flow (r24). After the tree, r24 missed setup only at the `lock`
+  outputs (-1.58 ns) and one scan output on placement estimates, and its global route
+  had no overflow and read -0.443 ns (at `spi_irq`) after repair. The `lock` outputs
+  are now registered and those registers, with the interrupt's, are placed at their
+  pads (run r25, `runs/r23_decimation_flow.rst`). The whole build, `make signoff` from
+  a clean checkout with an empty build folder and then `signoff run --release` on it,
+  is the next step (review case N3).
+* Three SRAM clock pins did not lead the flop mean by the plan's 0.15 ns in r21 (lane 3
+  -0.045 ns, coefficient bank 1 +0.010, coefficient bank 3 -0.039, flow extraction). The
+  ECO's balance now also brings a tap that leads by less than 0.10 ns forward, with
+  another cell, an earlier tree net or the tap removed (`flow/eco_clock.tcl`, review case
+  N2). In run r22, release 1.0's RTL with this change and the placement fix below
+  (`runs/r22_flow_fixes.rst`), `make clock-report` read every SRAM lead between 0.099
+  and 0.197 ns at slow, with 0.445 ns of skew, 2.913 ns of insertion and hold at the
+  banks +0.037 ns (fast); coefficient bank 3 ended 1 ps short of the window. r22 missed
+  setup by 0.128 ns on the SPI read path after the ECO's reroute, so it is not signed
+  off, and the change has not run on release 1.1's netlist yet.
+* The cell count is 1.7 times the 31,000 of the estimate in release 1.0, almost all of
+  it in the loop filter, and release 1.1 adds about 8,500 cells at synthesis, almost all
+  in the scheduler (see `doc/plan.rst`, Cell count and LANES).
 * Mutants 0, 7, 9 and 13 survive. Each needs an input that the specification forbids or
-  leaves undefined (`runs/m03_mutants.rst`).
+  leaves undefined (`runs/m03_mutants.rst`). Mutant 100 of the control draw survives on
+  release 1.1's RTL, and no input was found that shows it (`runs/m04_mutants.rst`).
+* The bench's runs take 47 to 48 s in all on a loaded machine, over the command's
+  guidance of 40 s, which makes `mutants` slow (658 s in the last run).
 * Global placement's timing-driven repair stopped on `RSZ-2008` (wire step options empty)
-  whenever its input changed. The cause is the fences. The placer clamps fenced cells that
-  their wires pull outside onto the fence's corners, and the resizer's rebuffering cannot
-  buffer between loads on one point, so more than 8 loads of a net there leave it without
-  a solution. The flow now leaves every net with more than 8 loads in one fence out of that
-  repair and buffers them after global placement (347 nets, 9e87982). Run r22 placed
-  through both timing-driven iterations at +0.08 ns, against +0.13 ns for release 1.0's
-  flow on the same input. The rows are still trimmed after global placement, although the
-  trim could now move back to the floorplan.
+  whenever its input changed. The placer clamps fenced cells that their wires pull
+  outside onto the fence's corners, and the resizer's rebuffering cannot buffer between
+  loads on one point, so more than 8 loads of a net there leave it without a solution.
+  The flow now leaves every net with more than 8 loads in one fence out of that repair
+  and buffers them after global placement (review case N4). Run r22 placed through both
+  timing-driven iterations at +0.08 ns (347 nets left out), and run r23 placed release
+  1.1's netlist without the stop (361 nets). The rows are still trimmed after global
+  placement, although the trim could now move back to the floorplan.
 * The ECO (`flow/eco.tcl`) removes every signal wire and routes the chip again, because
   the detailed router could not reroute only the changed nets (660,000 violations in
   its first pass, and `DRT-1010` on its own wires into bank and pad pins). This adds
@@ -137,8 +182,9 @@ Open, and known limits of release 1.0:
   A change that moves the tree needs that step to run again, which `make` does, since
   the fill stage follows the routed database.
 
-RTL freeze is declared at commit `751886e` (`doc/plan.rst`, RTL freeze). No RTL change
-was made since.
+Release 1.0's RTL was frozen at commit `751886e`. Release 1.1's RTL is frozen at
+`906560f`, with one change since for a report (the registered `lock` outputs, 400934a),
+as `doc/plan.rst`, RTL freeze, gives.
 
 ## Build and test
 
