@@ -13,7 +13,12 @@ m04a   c81b4e0 + da57f30's change   26/30          19/20              0, 7, 13, 
 m04b   906560f, bench before        25/30          19/20              0, 7, 9, 13, 29,
        ``reclass_shrink``                                             100
 m04c   906560f, bench 35b30c8       26/30          19/20              0, 7, 9, 13, 100
+m05    400934a (lock registers)     26/30          19/20              0, 7, 9, 13, 100
 =====  ===========================  =============  =================  ==================
+
+Run m05 is ``signoff run --only lock,design,bench,coverage,mutants`` on a clean clone of
+400934a, which registers the ``lock`` outputs: all five checks passed, with 99.80% of
+lines and 99.56% of branches covered and the same survivors.
 
 Commit da57f30 had taken out the scheduler's logic that marks a changed port's ring
 fresh, after mutant 29 (that flag never set for port 0) survived the decimated runs. The

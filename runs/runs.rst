@@ -67,6 +67,7 @@ m01    c99514c   12/12  99.4%      98.0%       19/30            18/20
 m02    76a0502   12/12  99.4%      98.4%       26/30            19/20
 m03    wt 15:26  12/12  --         --          26/30            20/20
 m04    906560f   12/12  99.80%     99.56%      26/30            19/20
+m05    400934a   12/12  99.80%     99.56%      26/30            19/20
 =====  ========  =====  =========  ==========  ===============  ================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,

@@ -43,8 +43,8 @@ commit 400934a; the flow figures are from runs r23 and r24 (`runs/r23_decimation
 | Engine busy per house frame (`FIGURE busy`) | 764 of 1,159 cycles at 96 kHz, 1,020 of 2,570 at 44.1 kHz | bench `workload_dec` (`make bench-random`) |
 | Workload at 192 kHz (`FIGURE cycles`) | 39,168 cycles, against 50,000 | bench `workload` |
 | Random starts | 192 of 192 runs (12 runs, seeds 1 to 16) | `make bench-random` |
-| Coverage | 99.80% lines, 99.56% branches | `coverage`, run m04 |
-| Mutants | 26 of 30 (all), 19 of 20 (control) | `mutants`, run m04 |
+| Coverage | 99.80% lines, 99.56% branches | `coverage`, run m05 |
+| Mutants | 26 of 30 (all), 19 of 20 (control) | `mutants`, run m05 (`runs/m04_mutants.rst`) |
 | Cells at synthesis | 73,993 against release 1.0's 65,495, the growth almost all in the scheduler | run r23 |
 | Setup and hold after the tree, flow estimates | -1.899 ns (the `lock` outputs), +0.064 ns | run r24 |
 
