@@ -139,8 +139,11 @@ What was not checked
 * Neither the whole sign-off run nor seal ring, fill, DRC, LVS, the views or the project's
   own checks other than the clock report and the floorplan check were run on r22, and
   ``make test`` was not run.
-* No one-cell change of the netlist was tried against the old and new flows. The proof of
-  the first fix is the repair's call on the reproduced placement, and r22's own placement.
+* A one-cell change in a scratch copy (``u_coef.cell_4305`` from ``sg13g2_nor2_1`` to
+  ``sg13g2_nor2_2`` ahead of global placement) ran through both timing-driven iterations
+  with the new rule, but release 1.0's flow ran through it as well, so it shows the
+  repair running rather than the fault coming back. The proof of the first fix is the
+  repair's call on the reproduced placement, before and after, and r22's own placement.
 * The row trim could now move back into the floorplan. It was left after global
   placement.
 * Only the slow corner's leads were read. The fast corner's are in the sign-off run's
