@@ -1,5 +1,5 @@
-r23 and r24: the decimation netlist through placement and the tree
-==================================================================
+r23 to r25: the decimation netlist through placement and the tree
+=================================================================
 
 r23 is the first build of release 1.1's netlist: a clone of 906560f with an empty build
 folder running ``make signoff SIGNOFF_ARGS=--record``, on the flow of 1.0 with the fenced
@@ -68,13 +68,44 @@ and one scan output; the worst internal path is -0.049 ns::
     lock[1] (output)    8.420    8.782   -0.362 (VIOLATED)
     scan_out[1] (output) 8.420   8.498   -0.078 (VIOLATED)
 
-``lock[p]`` comes straight from the loop filter's ``ctx_track[p]``, which drives five
+``lock[p]`` came straight from the loop filter's ``ctx_track[p]``, which drives five
 loads inside the loop and the pad. In 1.0's placement these flops lay about 1.6 mm from
 the south lock pads; the scheduler's new logic has pushed the loop filter to the
-northwest, and ``ctx_track[3]`` now lies 2.85 mm from ``pad_lock_3``, so 1.15 ns of its
-clock-to-output and 4.8 ns of the pad into 10 pF leave no room. The likely fix is an
-output register for each ``lock`` bit placed at its pad, as the SRAM read registers are
-placed at their pins, which is an RTL change with this report as its reason. It was not
-made in this run. r24's placement is not the committed flow's either: the placement step
-was not rerun after the chain procedure moved to its own file, which changes nothing in
-what it does.
+northwest, and ``ctx_track[3]`` lay 2.85 mm from ``pad_lock_3``, so 1.15 ns of its
+clock-to-output and 4.8 ns of the pad into 10 pF left no room. r24's build went on
+through global routing, which had no overflow (23.7% of the routing resources used) and
+read -0.443 ns at ``spi_irq`` after its repair, and detailed routing ended with no
+violation in 44 minutes. Its ECO and sign-off were not run.
+
+Status registers at the pads (r25)
+----------------------------------
+
+400934a registers the ``lock`` outputs (an RTL change for this report, named in the
+specification's RTL freeze), and ``flow/read_registers.tcl`` moves the four lock
+registers and the SPI interrupt's register to the core edge nearest their pads after
+global placement (1a7fbb2). r25 is a clean clone of 400934a with that version of the
+file, built through the tree (``make cts``)::
+
+    [INFO FLW-0922] Status registers: 4 buffers removed, 5 registers moved to their pads.
+    After taps: flops 2.937 to 3.376 ns, mean 3.109, gated mean 3.118, free mean 3.102
+    Before repair, slow corner: setup -2.304 ns, hold -0.719 ns
+    [INFO FLW-0920] Removing 108 chained rebuffer cells.
+    slow corner: setup -1.162 ns, hold 0.151 ns
+    fast corner: setup 4.066 ns, hold 0.031 ns
+
+With sign-off's func SDC on r25's tree and placement estimates, no status output is
+among the 30 worst endpoints any more. The worst are now the loop divider's remainder
+(-0.753 ns at ``remainder[6]``, from ``steps_left[0]`` through about 35 cells of the
+divider's step) and the loop filter's P update (-0.26 ns at ``p_high``), where release
+1.0's tree step read -0.746 ns worst. The divider's step takes the numerator shift, which
+release 1.1 computes as the rate class's shift less the port's factor, so that path is
+the next to read. Nothing was routed in r25.
+
+=================================  ==========  ==========  ==========
+After the tree, slow corner        r23         r24         r25
+=================================  ==========  ==========  ==========
+flop arrivals (ns)                 2.99-4.22   2.99-3.59   2.94-3.38
+setup, flow SDC (ns)               -2.640      -1.899      -1.162
+hold, flow SDC (ns)                -1.892      +0.064      +0.151
+worst setup endpoint               divider     ``lock[3]`` divider
+=================================  ==========  ==========  ==========

@@ -25,8 +25,10 @@ folder with the three flow files of 9e87982 and 791d810 (``r22_flow_fixes.rst``)
 the final report, judged by ``signoff run --only slack,clocks``. r23 is the first build of release
 1.1's decimation RTL, stopped in global routing after the tree step read -2.640 ns and
 -1.892 ns on the flow's estimates; r24 is the tree step again on its placement with the
-test muxes firm and the rebuffer chains taken out (``r23_decimation_flow.rst``). Their
-slack is the flow's, on placement estimates, and r23's area is synthesis's cell count.
+test muxes firm and the rebuffer chains taken out, carried on through global routing
+(no overflow) and detailed routing; r25 adds the registered ``lock`` outputs and the
+status registers at their pads (``r23_decimation_flow.rst``). Their slack is the flow's
+after the tree, on placement estimates, and r23's area is synthesis's cell count.
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -54,7 +56,8 @@ r20    751886e / e4cad98 (r19)     ECO routed   +0.172      0           +0.045  
 r21    751886e / 59b937c           GDS          +0.172      0           +0.045    0         0      1,194,871
 r22    751886e / 81e4c0d +         final        -0.128      -0.128      +0.037    0         --     1,192,406
 r23    906560f / 906560f           tree         -2.640      --          -1.892    --        --     73,993 cells
-r24    906560f / r23 placement     tree         -1.899      --          +0.064    --        --     --
+r24    906560f / r23 placement     routed       -1.899      --          +0.064    0         --     --
+r25    400934a / 1a7fbb2           tree         -1.162      --          +0.151    --        --     --
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -74,7 +77,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 and r24), ``m01_mutants.rst`` (m01 and
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``m01_mutants.rst`` (m01 and
 m02), ``m03_mutants.rst``, ``m04_mutants.rst``.
 The pictures ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
 after the tree) and ``routed.png`` (r21) are drawn by ``scripts/layout_picture.py``.

@@ -22,8 +22,8 @@ check out 59b937c and run `make signoff` from an empty build folder.
 
 Release 1.1 closes review case C3. Its specification (`doc/plan.rst`, Decimation), the
 reference model, the RTL and the testbench are done and pass their checks at the commit
-given below; its layout has been taken through placement and the clock tree only, so
-none of its layout targets is measured yet and it is not signed off.
+given below. Its layout has been taken through the clock tree and routing in trial runs
+only, so none of its layout targets is measured yet and it is not signed off.
 
 ## Release 1.1 so far
 
@@ -32,7 +32,7 @@ A port whose rate class is above the house's is decimated by 2 or 4 by half-band
 their results back into the lane's own sample bank, so no memory is added. The model and
 RTL figures below are from the model tests, the sign-off command's function checks
 (`signoff run --only lock,design,bench,coverage,mutants`) and the bench's own runs at
-commit 400934a; the flow figures are from runs r23 and r24 (`runs/r23_decimation_flow.rst`).
+commit 400934a; the flow figures are from runs r23 to r25 (`runs/r23_decimation_flow.rst`).
 
 | Item | Figure | From |
 |---|---|---|
@@ -47,6 +47,8 @@ commit 400934a; the flow figures are from runs r23 and r24 (`runs/r23_decimation
 | Mutants | 26 of 30 (all), 19 of 20 (control) | `mutants`, run m05 (`runs/m04_mutants.rst`) |
 | Cells at synthesis | 73,993 against release 1.0's 65,495, the growth almost all in the scheduler | run r23 |
 | Setup and hold after the tree, flow estimates | -1.899 ns (the `lock` outputs), +0.064 ns | run r24 |
+| Routing of r24 | global route without overflow, detailed route without violation | run r24 |
+| Setup and hold after the tree, with the status registers at their pads | -1.162 ns (loop divider), +0.151 ns | run r25 |
 
 ## Targets of release 1.0
 
@@ -139,13 +141,15 @@ Open in release 1.1, and known limits:
 * Release 1.1's layout is not closed, so none of its layout targets is measured and it
   is not signed off. Run r23 (the decimation netlist from an empty build folder) found
   two faults in the tree step, a copied test clock mux and a chain of rebuffer cells,
-  both fixed in the flow (r24). After the tree, r24 missed setup only at the `lock`
-  outputs (-1.58 ns) and one scan output on placement estimates, and its global route
-  had no overflow and read -0.443 ns (at `spi_irq`) after repair. The `lock` outputs
-  are now registered and those registers, with the interrupt's, are placed at their
-  pads (run r25, `runs/r23_decimation_flow.rst`). The whole build, `make signoff` from
-  a clean checkout with an empty build folder and then `signoff run --release` on it,
-  is the next step (review case N3).
+  both fixed in the flow (r24, which then routed without overflow or violation). r24
+  missed setup at the `lock` outputs (-1.58 ns), so those outputs are now registered and
+  their registers, with the interrupt's, placed at their pads (r25). After r25's tree the
+  worst path is the loop divider's step (-0.753 ns with sign-off's SDC on placement
+  estimates, -1.162 ns in the flow), against -0.746 ns for release 1.0 at the same stage;
+  the divider's numerator shift, new in release 1.1, is on it and is the next to read
+  (`runs/r23_decimation_flow.rst`). The whole build, `make signoff` from a clean checkout
+  with an empty build folder and then `signoff run --release` on it, follows (review case
+  N3).
 * Three SRAM clock pins did not lead the flop mean by the plan's 0.15 ns in r21 (lane 3
   -0.045 ns, coefficient bank 1 +0.010, coefficient bank 3 -0.039, flow extraction). The
   ECO's balance now also brings a tap that leads by less than 0.10 ns forward, with
