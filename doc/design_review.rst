@@ -175,7 +175,8 @@ A second reading of the fixed plan found five more cases.
        stages ahead of the 128-tap filter (specification, Decimation), reviewed as D1 to
        D7 below.
      - model tests ``AliasTest`` (twelve decimated pairs, 92.04 dB worst); bench
-       ``decimate`` runs
+       ``ratemix`` (vectors ``decimate_house96`` and ``decimate_house48``, tones at F = 2
+       and 4 in both families)
    * - C4
      - Scan capture between clock domains was timed in neither mode.
      - serious
@@ -319,8 +320,9 @@ and from half-band designs made for the purpose.
        sample read. The waiting frames are written before the passes, and an input
        counts once written. All first-stage passes run, then all second-stage passes,
        then the kernels, with the result latency before the first read.
-     - bench ``workload_dec96`` and ``workload_dec44`` (every arrival phase, no dropped
-       frame, no overrun, bit for bit, busy cycles against the budget)
+     - bench ``workload_dec`` (vectors ``workload_dec96`` and ``workload_dec44``: every
+       arrival phase, no dropped frame, no overrun, bit for bit, busy cycles against the
+       budget)
    * - D2
      - A ring of 131 slots addressed by the 16-bit word-clock count: ``(count / 4) mod
        131`` jumps from slot 8 to 0 when the count wraps, so after 0.34 s every tap is 9
@@ -329,7 +331,8 @@ and from half-band designs made for the purpose.
      - Each region has a write slot stepped modulo its size, and reads are relative to
        the newest sample. The index is the count itself, so nothing needs reseeding.
      - model ``WrapTest`` (two wraps, and slot-by-count addressing fails); bench
-       ``decimated_wrap`` (one wrap of every port in its compared frames)
+       ``r6`` run (vector ``decimated_wrap``, one wrap of every port in its compared
+       frames)
    * - D3
      - 96 kHz into 44.1 kHz with the last stage stopping at 0.57 of its output rate: a
        26.88 kHz tone is 55.8 dB down in the stage and folds to 0.44 of the 48 kHz ring,
@@ -365,7 +368,9 @@ and from half-band designs made for the purpose.
      - minor
      - A per-port clear, started at the house event at which the new F takes effect, and
        a context restart. Outputs stay zero until the ring is refilled.
-     - model ``RateClassChangeTest``; bench ``reclass``
+     - model ``RateClassChangeTest``; bench ``r6`` run (vector ``reclass``) and
+       ``ratemix`` run (vector ``reclass_shrink``, a ring that shrinks under its write
+       slot and a port back to F = 1)
 
 Release 1.0 as built
 -------------------
