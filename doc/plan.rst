@@ -1049,7 +1049,10 @@ five contexts hold about 1,450 state flops, and the read multiplexer over them, 
 multiplier and the divider add about 8,600 cells. One clock gate for each context and field
 group in place of a hold multiplexer on every state flop brought the chip to 52,430 logic
 cells (r03), and the RTL that placed in r06 has 52,709. The count is 1.7 times the
-estimate and within the 1.5 x 62,000 ceiling of the size check.
+estimate and within the 1.5 x 62,000 ceiling of the size check. Release 1.1's decimation
+adds about 8,500 cells at synthesis (73,993 against 65,495 in run r23, pads, SRAMs and
+buffers included), almost all of them the scheduler's region state: write slots, newest
+indices, progress, the snapshot and the refill counters of four ports.
 
 RTL freeze
 ==========
