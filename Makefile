@@ -146,7 +146,7 @@ xcheck: $(RESULTS)/1_2_yosys.v
 
 xcheck-fails: $(RESULTS)/1_2_yosys.v
 	@mkdir -p $(CHECKS)
-	$(PYTHON) tests/cases/xcheck_unreset_output.py $< $(CHECKS)/xcheck_unreset.v pad_lock_0
+	$(PYTHON) tests/cases/xcheck_unreset_output.py $< $(CHECKS)/xcheck_unreset.v pad_lock_0 2
 	$(PYTHON) scripts/xcheck.py --netlist $(CHECKS)/xcheck_unreset.v --work $(CHECKS)/xcheck_unreset \
 		> $(CHECKS)/xcheck_unreset.log 2>&1; status=$$?; cat $(CHECKS)/xcheck_unreset.log; test $$status -ne 0
 	grep -q "lock=...x" $(CHECKS)/xcheck_unreset.log
