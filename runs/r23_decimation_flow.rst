@@ -99,7 +99,9 @@ among the 30 worst endpoints any more. The worst are now the loop divider's rema
 divider's step) and the loop filter's P update (-0.26 ns at ``p_high``), where release
 1.0's tree step read -0.746 ns worst. The divider's step takes the numerator shift, which
 release 1.1 computes as the rate class's shift less the port's factor, so that path is
-the next to read. Nothing was routed in r25.
+the next to read. Nothing was routed in r25. Its placement is drawn in ``placed_r25.png``
+(``scripts/layout_picture.py``); flat synthesis keeps the module name on only part of the
+scheduler, so much of it is drawn as other logic.
 
 =================================  ==========  ==========  ==========
 After the tree, slow corner        r23         r24         r25

@@ -79,5 +79,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
 r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``m01_mutants.rst`` (m01 and
 m02), ``m03_mutants.rst``, ``m04_mutants.rst``.
-The pictures ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
+The pictures ``placed_r25.png`` (r25, release 1.1's netlist), ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
 after the tree) and ``routed.png`` (r21) are drawn by ``scripts/layout_picture.py``.
