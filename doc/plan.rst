@@ -1062,5 +1062,10 @@ tree, routing and sign-off, and release 1.0 was built from it. Review case C3 li
 freeze for the decimation of release 1.1. Its RTL passes every bench run at commit
 ``906560f``, the decimated runs bit for bit with the model and every run from 16 random
 starts, and is frozen there. A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit. The one made since registers the ``lock`` outputs,
-for run r24's report of ``lock[3]`` 1.58 ns short with its flop 2.85 mm from the pad.
+a failing test, named in its commit. Two have been made since. The first registers the
+``lock`` outputs, for run r24's report of ``lock[3]`` 1.58 ns short with its flop 2.85 mm
+from the pad. The second, for run r25's report of the loop divider's ``remainder[6]``
+0.753 ns short after the tree (sign-off's func SDC, placement estimates), marks the
+divider's first step with a register: the step's subtraction had started behind a compare
+of the step count with the numerator shift, about 1.4 ns of the path. The quotient is the
+same on every cycle, since the dividend's one set bit enters on that step either way.
