@@ -10,7 +10,11 @@ set ::eco_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 set ::eco_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set ::eco_scales {slow 1.12 fast 0.88}
 set eco_drive_margin 1.25
-set eco_setup_margin 0.03
+# The reroute at the end moves every wire, and setup moved with it by 0.19 ns
+# on r22 (SPI read path, +0.062 in this view, -0.128 at sign-off) and by at
+# least 0.22 ns on r26 (loop filter's select path, +0.044 worst in this view,
+# -0.174 at sign-off). Sizing therefore works to 0.3 ns in this view.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.03
 
 proc eco_extract {tag} {
