@@ -312,6 +312,77 @@ proc eco_clock_srams {mean} {
     return $changed
 }
 
+# A test clock mux far from the root buffer of its domain's tree
+# In shift mode every domain's clock comes through its mux from the test feed.
+# r26 placed the SPI mux 510 um from its tree's root, so that the mux2_2 drove
+# 95 fF in 0.59 ns, and the SPI MISO register, which takes MCLK's falling edge
+# through the pad's slower fall (0.72 ns against 0.19 rising), came 1.455 ns
+# after the flop mean in shift mode, against sign-off's 1.2 ns for a register
+# on a port path. Such a mux is moved beside its root buffer, and the antenna
+# diodes at its pins go with it; detailed placement then legalizes them. The
+# bit clocks' muxes lay 237 to 392 um from their roots in r26, and their
+# registers met the limit, so a mux is moved from 450 um on.
+set ::eco_mux_reach 450.0
+set ::eco_mux_diode_reach 25.0
+
+proc eco_clock_test_muxes {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach mux [$block getInsts] {
+        if {![string match u_core.u_mux_*.u_mux [$mux getName]]} {
+            continue
+        }
+        set out [$mux findITerm X]
+        set roots {}
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                lappend roots [$iterm getInst]
+            }
+        }
+        if {[llength $roots] != 1} {
+            continue
+        }
+        set root [lindex $roots 0]
+        lassign [$mux getLocation] mx my
+        lassign [$root getLocation] rx ry
+        set distance [expr {(abs($rx - $mx) + abs($ry - $my)) / 1000.0}]
+        if {$distance <= $::eco_mux_reach} {
+            continue
+        }
+        # Diodes on the mux's pins, within reach of it
+        set nets {}
+        foreach iterm [$mux getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        set diodes {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+                    continue
+                }
+                lassign [$inst getLocation] dx dy
+                if {(abs($dx - $mx) + abs($dy - $my)) / 1000.0 <= $::eco_mux_diode_reach} {
+                    lappend diodes $inst
+                }
+            }
+        }
+        set nx [expr {$rx - [[$mux getMaster] getWidth]}]
+        set ny $ry
+        foreach inst [concat [list $mux] $diodes] {
+            lassign [$inst getLocation] ix iy
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$ix - $mx + $nx}] [expr {$iy - $my + $ny}]
+        }
+        utl::info FLW 948 [format "ECO clock: %s moved %.0f um to its tree's root %s, with %d antenna diodes." \
+            [$mux getName] $distance [$root getName] [llength $diodes]]
+        incr moved
+    }
+    return $moved
+}
+
 proc eco_clock_balance {} {
     lassign [eco_clock_flops] mean gates
     set latest [tcl::mathfunc::max {*}[dict values $gates]]
@@ -319,5 +390,6 @@ proc eco_clock_balance {} {
         $mean $latest [dict size $gates]]
     set srams [eco_clock_srams $mean]
     set moved [eco_clock_gates $mean $gates]
-    utl::info FLW 945 "ECO clock: $moved leaf gates moved, $srams SRAM taps changed."
+    set muxes [eco_clock_test_muxes]
+    utl::info FLW 945 "ECO clock: $moved leaf gates moved, $srams SRAM taps changed, $muxes test clock muxes moved."
 }
