@@ -160,10 +160,83 @@ dict for {name inst} $weak {
     }
 }
 utl::info FLW 923 "ECO: $resized drivers made stronger for slew and load."
+# Buffers far from a driver that sizing cannot help
+# On r26 the loop filter's select path stayed the worst after each reroute
+# (-0.174 and -0.084 ns at sign-off), and sizing found nothing to do there:
+# its slow stages are cells that come in one size only (nand4_1 and o21ai_1,
+# 0.61 and 0.65 ns), each driving a single buffer 150 to 250 um away (33 and
+# 44 fF). On paths within a margin, such a buffer is moved to its driver, two
+# sizes stronger where it is a buf_1 or buf_2, so that the strong cell drives
+# the wire; detailed placement then legalizes it. The extracted view keeps the
+# old wires, so the move's gain shows only after the reroute.
+set eco_move_margin 0.5
+set eco_move_reach 50.0
+
+proc eco_buffers_to_drivers {margin reach {dry 0}} {
+    set moved [dict create]
+    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack]
+    foreach path_end $paths {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {![$master isCore] || [string match sg13g2_buf_* [$master getName]]
+                || [eco_stronger $master] ne "NULL"} {
+                continue
+            }
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                    lappend loads [$load getInst]
+                }
+            }
+            if {[llength $loads] != 1} {
+                continue
+            }
+            set buffer [lindex $loads 0]
+            set name [$buffer getName]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]
+                || [$buffer getPlacementStatus] ne "PLACED" || [dict exists $moved $name]} {
+                continue
+            }
+            lassign [$driver getLocation] dx dy
+            lassign [$buffer getLocation] bx by
+            set distance [expr {(abs($bx - $dx) + abs($by - $dy)) / 1000.0}]
+            if {$distance <= $reach} {
+                continue
+            }
+            set cell [[$buffer getMaster] getName]
+            set stronger [$buffer getMaster]
+            if {$cell in {sg13g2_buf_1 sg13g2_buf_2}} {
+                set stronger [eco_stronger $stronger]
+            }
+            utl::info FLW 924 [format "ECO: %s (%s) moved %.0f um to its driver %s (%s), slack %.3f ns." \
+                $name [$stronger getName] $distance [$driver getName] [$master getName] \
+                [get_property $path_end slack]]
+            dict set moved $name 1
+            if {!$dry} {
+                $buffer swapMaster $stronger
+                $buffer setLocation $dx $dy
+            }
+        }
+    }
+    utl::info FLW 925 "ECO: [dict size $moved] buffers moved to their drivers."
+    return [dict size $moved]
+}
+
 # MCLK balance (flow/eco_clock.tcl), before the repairs that read the clock
 source [file join [file dirname [info script]] eco_clock.tcl]
 eco_clock_balance
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+eco_buffers_to_drivers $eco_move_margin $eco_move_reach
 if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
