@@ -174,7 +174,7 @@ set eco_move_reach 50.0
 
 proc eco_buffers_to_drivers {margin reach {dry 0}} {
     set moved [dict create]
-    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $margin -sort_by_slack]
     foreach path_end $paths {
         foreach point [get_property $path_end points] {
@@ -232,11 +232,16 @@ proc eco_buffers_to_drivers {margin reach {dry 0}} {
     return [dict size $moved]
 }
 
+# The buffers move before the clock balance, on the view that matches the
+# extraction. r28's first attempt moved them after the balance and the sizing,
+# and read the select path at +0.441 ns (sel_t[46]) where the same extraction
+# reads +0.091 ns before them; the balance rewires tree nets and the sizing
+# had changed only 3 cells, so the later view is not relied on here.
+eco_buffers_to_drivers $eco_move_margin $eco_move_reach
 # MCLK balance (flow/eco_clock.tcl), before the repairs that read the clock
 source [file join [file dirname [info script]] eco_clock.tcl]
 eco_clock_balance
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-eco_buffers_to_drivers $eco_move_margin $eco_move_reach
 if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
