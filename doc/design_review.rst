@@ -408,15 +408,18 @@ Reading release 1.0's reports and open list found four more cases.
        another cell, an earlier tree net or the tap removed, estimated on the same
        extracted view.
      - ``make clock-report`` on run r22 (release 1.0's netlist): every SRAM lead 0.099
-       to 0.197 ns at slow, coefficient bank 3 1 ps short of the window; not yet run on
-       release 1.1's netlist
+       to 0.197 ns at slow, coefficient bank 3 1 ps short of the window; on run r28
+       (release 1.1): every SRAM lead 0.133 to 0.191 ns at slow, within the window
    * - N3
      - Release 1.0 was built in two make invocations at two commits whose inputs up to
        routing were identical, not in one ``make signoff``.
      - minor
      - Release 1.1 is one ``make signoff`` from a clean checkout with an empty build
        folder, then ``signoff run --release`` on that build.
-     - open: the release 1.1 build has not been made yet
+     - partly met: run r26 built synthesis to detailed routing from an empty folder in
+       one ``make signoff`` at f1ed71e, and its sign-off failed; run r28 rebuilt the ECO
+       onwards in that folder at ddc3d77 and passed ``--record`` and ``--release``. A
+       single ``make signoff`` at ddc3d77 from an empty folder was not run.
    * - N4
      - Global placement's timing-driven repair stopped on ``RSZ-2008`` whenever its input
        changed, so the flow kept release 1.0's floorplan around it. The release 1.1

@@ -114,7 +114,7 @@ MCLK insertion         2.910        --               2.913
 =====================  ===========  ===============  ===============
 
 Leads are in ns ahead of the flop mean at slow. r21's are from the flow's extraction,
-except lanes 0 to 2 and banks 0 and 2, which are sign-off's (``release_clock.txt``). r22's
+except lanes 0 to 2 and banks 0 and 2, which are sign-off's (``r21_release_clock.txt``). r22's
 tree differs from r21's, since its placement does.
 
 ``signoff run signoff/akeley_asrc.toml --only slack,clocks -D build=build/flow`` on the

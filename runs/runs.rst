@@ -27,8 +27,16 @@ the final report, judged by ``signoff run --only slack,clocks``. r23 is the firs
 -1.892 ns on the flow's estimates; r24 is the tree step again on its placement with the
 test muxes firm and the rebuffer chains taken out, carried on through global routing
 (no overflow) and detailed routing; r25 adds the registered ``lock`` outputs and the
-status registers at their pads (``r23_decimation_flow.rst``). Their slack is the flow's
-after the tree, on placement estimates, and r23's area is synthesis's cell count.
+status registers at their pads (``r23_decimation_flow.rst``). r26 is release 1.1's
+build from an empty folder at f1ed71e (``make signoff SIGNOFF_ARGS=--record``), whose
+sign-off failed on setup (the loop filter's select path) and on the SPI register's port
+skew in shift mode; r27 is the ECO with the test clock mux move on r26's routed database,
+judged by ``signoff run --only slack,clocks,electrical,corners,parasitics``, and r28 the
+fill stage onwards again in r26's folder at the next flow commit
+(``r26_release_build.rst``). The slack of r23 to r25 is the flow's after the tree, on
+placement estimates, and r23's area is synthesis's cell count; from r26 on it is
+sign-off's. r28 ended ``SIGNOFF PASS`` with ``--record`` and with ``--release`` (at
+c7b8130, ``r28_signoff.txt``) and is release 1.1.
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -58,6 +66,9 @@ r22    751886e / 81e4c0d +         final        -0.128      -0.128      +0.037  
 r23    906560f / 906560f           tree         -2.640      --          -1.892    --        --     73,993 cells
 r24    906560f / r23 placement     routed       -1.899      --          +0.064    0         --     --
 r25    400934a / 1a7fbb2           tree         -1.162      --          +0.151    --        --     --
+r26    f1ed71e / f1ed71e           GDS          -0.174      -0.908      +0.031    0         0      1,330,343
+r27    f1ed71e / 71dc77a (r26)     ECO routed   -0.084      -0.228      +0.030    --        --     --
+r28    f1ed71e / ddc3d77 (r26)     GDS          +0.275      0           +0.050    0         0      1,330,414
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -71,13 +82,14 @@ m02    76a0502   12/12  99.4%      98.4%       26/30            19/20
 m03    wt 15:26  12/12  --         --          26/30            20/20
 m04    906560f   12/12  99.80%     99.56%      26/30            19/20
 m05    400934a   12/12  99.80%     99.56%      26/30            19/20
+m06    f1ed71e   12/12  99.80%     99.56%      26/30            19/20
 =====  ========  =====  =========  ==========  ===============  ================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``m01_mutants.rst`` (m01 and
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``r26_release_build.rst`` (r26 to r28), ``r28_signoff.txt``, ``m01_mutants.rst`` (m01 and
 m02), ``m03_mutants.rst``, ``m04_mutants.rst``.
 The pictures ``placed_r25.png`` (r25, release 1.1's netlist), ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
-after the tree) and ``routed.png`` (r21) are drawn by ``scripts/layout_picture.py``.
+after the tree), ``routed.png`` (r21) and ``routed_r28.png`` (r28, release 1.1) are drawn by ``scripts/layout_picture.py``.

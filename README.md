@@ -10,45 +10,65 @@ loaded over SPI. The chip is one flat level, `akeley_asrc`, with eight 512x64 SR
 a 64-pad ring with seal ring and fill. Release 1.1 adds half-band decimation ahead of the
 polyphase filter for ports faster than the house, so that they no longer alias.
 
-![Routed layout of release 1.0, run r21: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed.png)
+![Routed layout of release 1.1, run r28: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r28.png)
 
-**Status: release 1.0 is signed off, and release 1.1 is in progress.** Release 1.0 is
-run r21, built from an empty build folder, which ended `SIGNOFF PASS` in `signoff run
-signoff/akeley_asrc.toml --release` (30 checks passed, `lock` and `record` among them;
-`signoff/pending` was empty), with every one of the project's own checks passing on the
-same final database. Its design and flow are commit 59b937c, and the release run was
-made at dd219d6, which adds only the run's record (`runs/signoff.csv`). To rebuild it,
+**Status: release 1.1 is signed off; release 1.0 stays buildable.** Release 1.1 is run
+r28, which ended `SIGNOFF PASS` in `signoff run signoff/akeley_asrc.toml --record`
+(29 checks passed) and in `signoff run signoff/akeley_asrc.toml --release` (30 checks passed,
+`lock` and `record` among them; `signoff/pending` was empty). Its design and flow are commit ddc3d77, and the release
+run was made at c7b8130, which adds only the run's record (`runs/signoff.csv`). r28's
+synthesis to detailed routing were built from an empty build folder by one `make
+signoff` at f1ed71e (run r26, whose sign-off failed); the ECO, fill, final report, GDS,
+sign-off and own checks were built again in that folder at ddc3d77 after three ECO
+fixes, the earlier stages being kept because their inputs' content had not changed
+(`runs/r26_release_build.rst`). To rebuild release 1.1, check out ddc3d77 and run `make
+signoff` from an empty build folder; that single run has not been made (see the open
+list). The project's own checks on r28's final database pass except `make utilization`,
+whose starting utilization misses (see the open list); the utilization check stopped
+`make signoff`'s group of checks, and the groups after it (coefficient latency,
+four-state reset, scan shift, floorplan, views) were then run by hand on the same
+database, each beside its bad input, and passed.
+
+Release 1.0 is run r21 (`SIGNOFF PASS` with `--release`, 30 checks passed). Its design
+and flow are commit 59b937c, and its release run was made at dd219d6. To rebuild it,
 check out 59b937c and run `make signoff` from an empty build folder.
 
-Release 1.1 closes review case C3. Its specification (`doc/plan.rst`, Decimation), the
-reference model, the RTL and the testbench are done and pass their checks at the commit
-given below. Its layout has been taken through the clock tree and routing in trial runs
-only, so none of its layout targets is measured yet and it is not signed off.
+## Targets of release 1.1
 
-## Release 1.1 so far
+Run r28 (`runs/r26_release_build.rst`), judged by `signoff run --record` and then
+`--release` on the same final database. Slow corner (1.08 V, 125 C) with 5% OCV, hold
+also at the typical and fast corners, parasitics extracted by `signoff run` unless
+noted. A port whose rate class is above the house's is decimated by 2 or 4 by half-band
+stages (S2 with 87 taps, and S1 with 23 ahead of it at 4) that run on the MAC lanes and
+write their results back into the lane's own sample bank, so no memory is added.
 
-A port whose rate class is above the house's is decimated by 2 or 4 by half-band stages
-(S2 with 87 taps, and S1 with 23 ahead of it at 4) that run on the MAC lanes and write
-their results back into the lane's own sample bank, so no memory is added. The model and
-RTL figures below are from the model tests, the sign-off command's function checks
-(`signoff run --only lock,design,bench,coverage,mutants`) and the bench's own runs at
-commit 400934a; the flow figures are from runs r23 to r25 (`runs/r23_decimation_flow.rst`).
-
-| Item | Figure | From |
-|---|---|---|
-| Alias rejection, twelve decimated pairs of rates | 92.04 dB worst, against 90 | model `AliasTest` |
-| Passband below 0.40 of the lower of house and ring rate | within 0.0017 dB, against 0.1 | model `AliasTest` |
-| Latency of a decimated port | 0.92 ms (192 into 96 kHz) to 2.07 ms (176.4 into 44.1 kHz) | model `LatencyTest`, specification |
-| Decimated workloads, 16 channels, 64 frames | no overrun, no dropped frame, bit for bit | bench `workload_dec` |
-| Engine busy per house frame (`FIGURE busy`) | 764 of 1,159 cycles at 96 kHz, 1,020 of 2,570 at 44.1 kHz | bench `workload_dec` (`make bench-random`) |
-| Workload at 192 kHz (`FIGURE cycles`) | 39,168 cycles, against 50,000 | bench `workload` |
-| Random starts | 192 of 192 runs (12 runs, seeds 1 to 16) | `make bench-random` |
-| Coverage | 99.80% lines, 99.56% branches | `coverage`, run m05 |
-| Mutants | 26 of 30 (all), 19 of 20 (control) | `mutants`, run m05 (`runs/m04_mutants.rst`) |
-| Cells at synthesis | 73,993 against release 1.0's 65,495, the growth almost all in the scheduler | run r23 |
-| Setup and hold after the tree, flow estimates | -1.899 ns (the `lock` outputs), +0.064 ns | run r24 |
-| Routing of r24 | global route without overflow, detailed route without violation | run r24 |
-| Setup and hold after the tree, with the status registers at their pads | -1.162 ns (loop divider), +0.151 ns | run r25 |
+| Target | Limit | Measured | From |
+|---|---|---|---|
+| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.275 ns at slow (a loop multiplier clock gate's enable); +3.381 typical, +4.035 fast | r28 `slack` |
+| Scan shift, `shift` | 40 ns | +1.278 ns worst, slow (`spi_miso`) | r28 `slack` |
+| Hold, both modes, three corners | 50 ps uncertainty | +0.050 ns worst (fast) | r28 `slack` |
+| Registers on port paths | sign-off's `clocks` bars | 1.170 ns against 1.2 in shift mode at slow (house `sdata[0]`, falling edge); every other group well inside | r28 `clocks` |
+| MCLK skew, insertion, SRAM leads, hold buffers | 0.6 ns (aim 0.5), 3.5 ns, 0.15 ns lead, 8% | on the release run's slow parasitics: skew 0.544 ns (within 0.6, over the aim), insertion 3.125 ns, every SRAM 0.138 to 0.176 ns ahead of the flop mean; fast: 0.247 ns and 1.365 ns; hold buffers 0.69% (564 cells). On the flow's extraction (`make clock-report`): 0.443 ns, 3.029 ns, leads 0.133 to 0.191 ns | `runs/release_clock.txt` |
+| Static IR drop, VDD and VSS | 3% | 0.37% (4.39 mV) and 0.45% (5.38 mV) | r28 `ir` |
+| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes at all three corners | r28 |
+| DRC with seal ring and fill, main decks | no marker | 0 markers | r28 `drc` |
+| LVS | clean | 21 of 21 items | r28 `lvs` |
+| Routing rules, opens and shorts | none | `routing` passes, 5 items | r28 |
+| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 79,593 routed signal nets (`make top-layer`) | r28 |
+| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,026.08 um | r28 |
+| Core square at 52% starting utilization | `make utilization` (52 +- 2%) | **missed**: 54.9% at the floorplan, square; 61.7% final (see the open list) | r28 |
+| Alias rejection, twelve decimated pairs of rates | 90 dB | 92.04 dB worst | model `AliasTest` |
+| Passband below 0.40 of the lower of house and ring rate | within 0.1 dB | within 0.0017 dB | model `AliasTest` |
+| Latency of a decimated port | stated | 0.92 ms (192 into 96 kHz) to 2.07 ms (176.4 into 44.1 kHz) | model `LatencyTest`, specification |
+| Decimated workloads, 16 channels, 64 frames | no overrun or dropped frame, bit for bit | met; engine busy 764 of 1,159 cycles a house frame at 96 kHz, 1,020 of 2,570 at 44.1 kHz | bench `workload_dec` |
+| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r28 `bench` |
+| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r28 `bench` |
+| Accumulate loop; coefficient address to accumulator | one cycle; at most 11 stages | one cycle in every lane; 9 stages in every lane (final database's netlist) | `make coef-latency` |
+| Coverage and mutants | the command's bars | 99.80% lines, 99.56% branches; mutants 26 of 30, control 19 of 20 | r28 |
+| Random starts | every bench run | 192 of 192 runs (12 runs, seeds 1 to 16) at f1ed71e | `make bench-random` |
+| Cell count (estimate, not a limit) | about 31,000 | 72,811 at synthesis, 58,613 logic cells, 9,029 registers | r28 |
+| Power, 192 kHz workload, typical | none set | 86.2 mW, 45.9 mW of it in the clock network | r28 `power` |
+| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed, `record` among them; `runs/r28_signoff.txt`) | r28 / ddc3d77, c7b8130 |
 
 ## Targets of release 1.0
 
@@ -68,7 +88,7 @@ The runs are described in `runs/runs.rst`.
 | MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.172 ns at slow (SPI read path); +3.326 typical, +4.100 fast (`slack` passes) | r21 / 59b937c |
 | Scan shift, `shift` | 40 ns | +1.436 ns worst, slow | r21 / 59b937c |
 | Hold, both modes, three corners | 50 ps uncertainty | +0.045 ns worst (fast corner, both modes; `slack` hold items pass) | r21 / 59b937c |
-| MCLK skew, flops and SRAM clock pins | 0.6 ns (aim 0.5) | 0.429 ns (`make clock-report`, flow's extraction); 0.461 ns on the release run's slow parasitics, 0.200 ns fast (`runs/release_clock.txt`) | r21 / 59b937c |
+| MCLK skew, flops and SRAM clock pins | 0.6 ns (aim 0.5) | 0.429 ns (`make clock-report`, flow's extraction); 0.461 ns on the release run's slow parasitics, 0.200 ns fast (`runs/r21_release_clock.txt`) | r21 / 59b937c |
 | MCLK insertion from the pad | 3.5 ns | 2.910 ns (`make clock-report`); 2.992 ns on the release run's slow parasitics | r21 / 59b937c |
 | Hold buffers | under 8% of cell area | 0.74% (539 cells) | r21 / 59b937c |
 | Static IR drop, VDD | 3% | 3.97 mV, 0.33% (`ir` passes) | r21 / 59b937c |
@@ -93,7 +113,7 @@ The runs are described in `runs/runs.rst`.
 Of the specification's three exit criteria, all three hold on this build: every target
 is met with extracted parasitics and the chip passes sign-off with seal ring and fill;
 the clock report gives skew and insertion to the flops and to each SRAM clock pin at the
-slow and fast corners, and the hold-buffer share (`runs/release_clock.txt`); and the
+slow and fast corners, and the hold-buffer share (`runs/r21_release_clock.txt`); and the
 sustained workload converts 16 channels at 192 kHz in 39,168 cycles, within 50,000, and
 the bandwidth switch matches the model bit for bit (bench, run r21).
 
@@ -110,13 +130,16 @@ and load, and balances the clock tree on the routed chip (`flow/eco_clock.tcl`, 
 skew from 0.633 ns in r19 to 0.429 ns); routing with no violation, open or short; DRC
 with seal ring and fill; LVS; setup and hold in both modes at all three corners; the IR
 drop from all sixteen core pads; the scan shift through all four chains of the final
-database; the hand-off views; `runs/signoff.csv`, written by the `--record` run of r21;
-and release 1.0 (`signoff run --release`, r21). For release 1.1: the specification's
-Decimation section with its review (D1 to D7 in `doc/design_review.rst`), the model with
-its alias, passband, latency, count-wrap and rate-change tests, the decimation RTL, the
-decimated bench runs, coverage and mutants at the command's bars, the bench's power-up
-from random starts (review case N1), global placement's repair without `RSZ-2008` (N4)
-and the two faults of the tree step found in run r23.
+database; the hand-off views; and release 1.0 (`signoff run --release`, r21). For
+release 1.1: the specification's Decimation section with its review (D1 to D7 in
+`doc/design_review.rst`), the model with its alias, passband, latency, count-wrap and
+rate-change tests, the decimation RTL, the decimated bench runs, coverage and mutants at
+the command's bars, the bench's power-up from random starts (review case N1), global
+placement's repair without `RSZ-2008` (N4), the two faults of the tree step found in run
+r23, the SRAM clock leads within the plan's window (review case N2: 0.133 to 0.191 ns
+ahead of the flop mean at slow in r28, `make clock-report`), the ECO's moves of a far
+test clock mux and of buffers far from single-size drivers (r26 to r28), `runs/signoff.csv`, written by the `--record` run of r28, and release 1.1
+(`signoff run --release`, r28).
 
 Every run of the bench also passes from Verilator's random start values
 (`+verilator+rand+reset+2`) with seeds 1 to 16, on the RTL of release 1.0 and on that of
@@ -138,28 +161,35 @@ resets in a run start from the state the run reached, not from random values.
 
 Open in release 1.1, and known limits:
 
-* Release 1.1's layout is not closed, so none of its layout targets is measured and it
-  is not signed off. Run r23 (the decimation netlist from an empty build folder) found
-  two faults in the tree step, a copied test clock mux and a chain of rebuffer cells,
-  both fixed in the flow (r24, which then routed without overflow or violation). r24
-  missed setup at the `lock` outputs (-1.58 ns), so those outputs are now registered and
-  their registers, with the interrupt's, placed at their pads (r25). After r25's tree the
-  worst path is the loop divider's step (-0.753 ns with sign-off's SDC on placement
-  estimates, -1.162 ns in the flow), against -0.746 ns for release 1.0 at the same stage;
-  the divider's numerator shift, new in release 1.1, is on it and is the next to read
-  (`runs/r23_decimation_flow.rst`). The whole build, `make signoff` from a clean checkout
-  with an empty build folder and then `signoff run --release` on it, follows (review case
-  N3).
-* Three SRAM clock pins did not lead the flop mean by the plan's 0.15 ns in r21 (lane 3
-  -0.045 ns, coefficient bank 1 +0.010, coefficient bank 3 -0.039, flow extraction). The
-  ECO's balance now also brings a tap that leads by less than 0.10 ns forward, with
-  another cell, an earlier tree net or the tap removed (`flow/eco_clock.tcl`, review case
-  N2). In run r22, release 1.0's RTL with this change and the placement fix below
-  (`runs/r22_flow_fixes.rst`), `make clock-report` read every SRAM lead between 0.099
-  and 0.197 ns at slow, with 0.445 ns of skew, 2.913 ns of insertion and hold at the
-  banks +0.037 ns (fast); coefficient bank 3 ended 1 ps short of the window. r22 missed
-  setup by 0.128 ns on the SPI read path after the ECO's reroute, so it is not signed
-  off, and the change has not run on release 1.1's netlist yet.
+* Release 1.1's build was not one `make signoff` from an empty folder (review case N3):
+  r26 built synthesis to detailed routing that way at f1ed71e, and its sign-off failed on
+  the loop filter's select path (-0.174 ns) and on the SPI register's port skew in shift
+  mode (1.455 ns against 1.2); r28 rebuilt the ECO onwards in the same folder at
+  ddc3d77. Since the stages are keyed by content and repeat exactly at fixed thread
+  counts, a single run at ddc3d77 should give the same chip, but it was not made.
+* The ECO's reroute moves setup: r26's select path read +0.091 ns on the first route and
+  -0.174 ns at sign-off after the reroute (r22: +0.062 and -0.128 ns on the SPI read
+  path). r28 met it by moving buffers to their single-size drivers before the reroute,
+  and its worst setup is +0.275 ns, but the ECO still does not extract the rerouted chip,
+  since extraction there drops the router's patches (r18), so only sign-off sees the
+  final figure. The ECO's view after its clock balance and sizing also read that path
+  0.35 ns better than before them, which was not traced; the buffer moves now use the
+  view before the balance.
+* MCLK skew on the release run's slow parasitics is 0.544 ns, within the specification's
+  0.6 ns but over its 0.5 ns aim (0.443 ns on the flow's extraction); the latest flop is
+  in the loop filter's context 4 and the earliest a register block flop
+  (`runs/release_clock.txt`). The ECO's balance acts on the flow's extraction only.
+* Port skew in shift mode is 1.170 ns against sign-off's 1.2 (the house output register,
+  falling edge): the falling edge of MCLK passes the input pad in 0.72 ns against 0.19
+  rising, and every test clock comes through its domain's mux, so the falling-edge
+  registers on ports sit close to the bar.
+* Starting utilization is 54.9% against the specification's 52% (the project's check
+  allows 2 points, so `make utilization` fails). Release 1.1's netlist is larger and the
+  core was kept at release 1.0's 2,026.08 um, which the die-area goal (at most 7.79e6
+  um2, met at 7.7841e6) holds: 52% would need a core of about 2,082 um and a die of
+  about 2,846 um (8.10e6 um2). The two targets cannot both be met with this netlist;
+  the flow's floorplan step accepts up to 55%. The core is square (2,026.08 um), and
+  the final utilization is 61.7%.
 * The cell count is 1.7 times the 31,000 of the estimate in release 1.0, almost all of
   it in the loop filter, and release 1.1 adds about 8,500 cells at synthesis, almost all
   in the scheduler (see `doc/plan.rst`, Cell count and LANES).
@@ -180,15 +210,17 @@ Open in release 1.1, and known limits:
 * The ECO (`flow/eco.tcl`) removes every signal wire and routes the chip again, because
   the detailed router could not reroute only the changed nets (660,000 violations in
   its first pass, and `DRT-1010` on its own wires into bank and pad pins). This adds
-  about 25 minutes to a build.
+  25 to 50 minutes to a build (r28: 50 minutes to the GDS with three rounds of antenna
+  repair).
 * The clock tree step judges the SRAM taps and the gate copies on placement estimates;
   the ECO's balance on the extracted routed chip corrects them (`runs/r20_clock.rst`).
   A change that moves the tree needs that step to run again, which `make` does, since
   the fill stage follows the routed database.
 
 Release 1.0's RTL was frozen at commit `751886e`. Release 1.1's RTL is frozen at
-`906560f`, with one change since for a report (the registered `lock` outputs, 400934a),
-as `doc/plan.rst`, RTL freeze, gives.
+`906560f`, with two changes since, each for a report (the registered `lock` outputs,
+400934a, and the loop divider's first-step register, f1ed71e), as `doc/plan.rst`, RTL
+freeze, gives.
 
 ## Build and test
 
@@ -218,11 +250,14 @@ script stands in for it.
 `flow/eco.tcl` extracts the routed chip as sign-off does (the kit's rule set, 20 ohm a
 cut on Via1 to Via4, capacitance times 1.12 at slow and 0.88 at fast), makes drivers
 stronger where a pin would be over its slew or load limit on 25% more capacitance,
-repairs setup by sizing and hold, and routes the chip again; its log gives the extracted
-slack before the repair. On the same extracted view it first balances MCLK
-(`flow/eco_clock.tcl`): a clock gate copy whose flops come more than 0.15 ns after the
-flop mean moves to a tree net that brings them near it, and an SRAM clock tap that leads
-the mean by more than 0.20 ns gets the cell nearest the plan's 0.15 ns lead. The target then writes the flow's GDS, adds the seal ring and
+moves a buffer to its driver where the driver comes in one size only, lies more than
+50 um away and the path is within 0.5 ns, repairs setup by sizing and hold, and routes
+the chip again; its log gives the extracted slack before the repair. Before the sizing it
+balances MCLK (`flow/eco_clock.tcl`): a clock gate copy whose flops come more than 0.15
+ns after the flop mean moves to a tree net that brings them near it, an SRAM clock tap
+whose lead is more than 0.05 ns from the plan's 0.15 ns gets the cell, tree net or
+removal that brings it nearest, and a test clock mux more than 450 um from its tree's
+root moves beside it. The target then writes the flow's GDS, adds the seal ring and
 fill (`scripts/gds_finish.py`), runs `signoff run signoff/akeley_asrc.toml` in both
 modes (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), and then the project's checks
 on the final database, each beside its bad input: `make top-layer` (no signal wire or via
