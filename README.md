@@ -229,7 +229,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs (.ci/run on a clean clone of 81ddb64: 1,904 s on 15 cores; 901 s for release 1.0's dd219d6)
+make test       # the checks that CI runs (.ci/run on a clean clone of d2f0d9d: 1,375 s on 15 cores; 901 s for release 1.0's dd219d6)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
