@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
-"""Core and die for flow/config.mk: the outline frozen with the RTL, held to the synthesized area."""
+"""Core and die for flow/config.mk: the die frozen with the RTL, the core the square nearest 52% inside it."""
 import math
 import os
 import re
 import sys
 
 UTILIZATION = 0.52
+# The project's utilization check (scripts/utilization.tcl) allows 2 points.
+TOLERANCE = 0.02
 
-# Outline frozen with the RTL (core side from the r06 synthesis at 52%)
-FROZEN_SIDE = 2026.08
-MAX_UTILIZATION = 0.55
+# Die frozen with the RTL (from the r06 synthesis at 52%); the specification's
+# die-area goal (at most 7.79e6 um2) holds it.
+FROZEN_DIE = 2790.0
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SRAM_WIDTH, SRAM_HEIGHT = 784.48, 191.34
 
@@ -19,8 +21,9 @@ SRAM_WIDTH, SRAM_HEIGHT = 784.48, 191.34
 MIN_GAP = 40.0
 
 # Ring from the die edge inwards: seal ring offset, bond pad, pad cell, and the
-# space for the core supply ring.
-SEAL, BOND, PAD, RING = 70.0, 70.0, 180.0, 60.0
+# least space for the core supply ring: its 8 um offset from the core and two
+# 10 um sides 3 um apart (flow/pdn.tcl), 31 um, and 10 um clear of the pad cells.
+SEAL, BOND, PAD, RING = 70.0, 70.0, 180.0, 41.0
 
 # A square core needs a side on both the 0.48 um site grid and the 3.78 um rows.
 SITE_X, ROW = 0.48, 3.78
@@ -71,23 +74,30 @@ def main():
         logic += count * area
     macros = counts.get(SRAM, 0) * SRAM_WIDTH * SRAM_HEIGHT
 
-    needed = snap(max(math.sqrt((logic + macros) / UTILIZATION), 2 * SRAM_WIDTH + SRAM_HEIGHT + 2 * MIN_GAP), SIDE_STEP)
-    side = FROZEN_SIDE
+    # The core is the square side on the sites' and rows' common step that
+    # comes nearest 52% and leaves the ring its space inside the frozen die.
+    # Tie cells are not in the count: the floorplan adds one a constant pin,
+    # about 0.7 points in release 1.1.
+    largest = FROZEN_DIE - 2 * (SEAL + BOND + PAD + RING)
+    floor = max(2 * SRAM_WIDTH + SRAM_HEIGHT + 2 * MIN_GAP, math.sqrt((logic + macros) / (UTILIZATION + TOLERANCE)))
+    sides = [step * SIDE_STEP for step in range(int(floor // SIDE_STEP), int(largest // SIDE_STEP) + 1)]
+    sides = [round(side, 3) for side in sides if floor <= side <= largest]
+    if not sides:
+        sys.exit(f"FAIL no core side on the {SIDE_STEP} um step between {floor:.2f} um "
+                 f"({100 * (UTILIZATION + TOLERANCE):.0f}%) and {largest:.2f} um (the ring's space in the {FROZEN_DIE} um die)")
+    side = min(sides, key=lambda side: abs((logic + macros) / side ** 2 - UTILIZATION))
     utilization = (logic + macros) / side ** 2
-    if utilization > MAX_UTILIZATION:
-        sys.exit(f"FAIL the netlist needs a {needed} um core at 52%: "
-                 f"{100 * utilization:.1f}% of the frozen {side} um core")
 
-    margin = SEAL + BOND + PAD + RING
-    core_x = snap(margin, SITE_X)
-    core_y = snap(margin, ROW)
-    die = snap(max(core_x, core_y) * 2 + side, 1.0)
+    margin = (FROZEN_DIE - side) / 2
+    core_x = snap(margin, SITE_X, up=False)
+    core_y = snap(margin, ROW, up=False)
+    die = FROZEN_DIE
 
-    print(f"# logic {logic:.0f} um2, macros {macros:.0f} um2, "
-          f"utilization {100 * utilization:.1f}% in the frozen {side} um core ({needed} um at 52%)")
+    print(f"# logic {logic:.0f} um2, macros {macros:.0f} um2, utilization {100 * utilization:.1f}% "
+          f"in a {side} um core ({math.sqrt((logic + macros) / UTILIZATION):.2f} um at 52%, "
+          f"at most {largest:.2f} um in the {die} um die)")
     print(f"export DIE_AREA = 0 0 {die} {die}")
     print(f"export CORE_AREA = {core_x} {core_y} {round(core_x + side, 3)} {round(core_y + side, 3)}")
-
 
 if __name__ == "__main__":
     main()
