@@ -416,10 +416,13 @@ Reading release 1.0's reports and open list found four more cases.
      - minor
      - Release 1.1 is one ``make signoff`` from a clean checkout with an empty build
        folder, then ``signoff run --release`` on that build.
-     - partly met: run r26 built synthesis to detailed routing from an empty folder in
-       one ``make signoff`` at f1ed71e, and its sign-off failed; run r28 rebuilt the ECO
-       onwards in that folder at ddc3d77 and passed ``--record`` and ``--release``. A
-       single ``make signoff`` at ddc3d77 from an empty folder was not run.
+     - met for release 1.1's chip: run r28 was built in one folder by two invocations
+       (synthesis to routing at f1ed71e, the ECO onwards at ddc3d77) and passed
+       ``--record`` and ``--release``; run r29, one ``make signoff`` from an empty folder
+       in a clean clone of f5718a5 (the flow of ddc3d77), gave databases with r28's
+       hashes and the same GDS layout, and its sign-off passed 30 checks. That
+       ``make signoff`` still ends non-zero on ``make utilization`` (54.9%); run r30, with
+       the 52% core, fails sign-off on two checks.
    * - N4
      - Global placement's timing-driven repair stopped on ``RSZ-2008`` whenever its input
        changed, so the flow kept release 1.0's floorplan around it. The release 1.1

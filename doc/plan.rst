@@ -825,9 +825,29 @@ The SRAM macro is 784.48 um by 191.34 um (150,102 um2), and the logic is estimat
 The four terms per side are the pad ring (180 um), the bond pads (70 um), the seal ring
 offset (70 um) and the core power ring (60 um). The first synthesis replaced the logic
 estimate (0.919 mm2 with scan flops, run r06), which gave a core of 2,026.08 um and a die
-of 2,790 um. That outline was frozen with the RTL and is now a goal of the specification
-(die area at most 7.79 mm2). ``flow/floorplan_size.py`` keeps it and stops when a netlist
-would fill more than 55% of the core.
+of 2,790 um. That die was frozen with the RTL and is now a goal of the specification
+(die area at most 7.79 mm2).
+
+Release 1.1's netlist fills 54.9% of the 2,026.08 um core at the floorplan (run r28),
+outside the project's 2 points around 52%, and a 52% core would not fit the frozen die
+with 60 um for the core ring. The ring needs less: it sits 8 um off the core with two
+10 um sides 3 um apart (31 um), and 10 um clear of the pad cells is enough, so
+``flow/floorplan_size.py`` keeps the die at 2,790 um and takes the core side, on the
+30.24 um step common to the 0.48 um sites and the 3.78 um rows, that comes nearest 52%
+and leaves at least 41 um for the ring:
+
+.. code-block:: text
+
+   cells at the floorplan (scan twins and tie cells)   = 1.053 mm2
+   SRAM          8 x 150,102 um2                       = 1.201 mm2
+   52% side      sqrt(2.254 mm2 / 0.52)                = 2,082 um
+   largest side  2,790 - 2 x (70 + 70 + 180 + 41) um   = 2,068 um
+   core side     68 x 30.24 um                         = 2,056.32 um (53.3%)
+
+The next step, 2,086.56 um (51.8%), would leave the ring 0.7 um from the pad cells. The
+script's own area count leaves out the tie cells that the floorplan adds (one for each
+constant pin, 4,049 in release 1.1, 0.7 points), and it stops when no side on the step
+lies between 54% and the ring's limit.
 
 Macros
 ------

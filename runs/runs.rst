@@ -36,7 +36,13 @@ fill stage onwards again in r26's folder at the next flow commit
 (``r26_release_build.rst``). The slack of r23 to r25 is the flow's after the tree, on
 placement estimates, and r23's area is synthesis's cell count; from r26 on it is
 sign-off's. r28 ended ``SIGNOFF PASS`` with ``--record`` and with ``--release`` (at
-c7b8130, ``r28_signoff.txt``) and is release 1.1.
+c7b8130, ``r28_signoff.txt``) and was release 1.1's first sign-off. r29 is f5718a5 (the
+flow of ddc3d77) built by one ``make signoff`` from an empty folder: every database equals
+r28's and its sign-off passed 30 checks. r30 is 1fba6bc, the same netlist in a 2,056.32
+um core (53.3% at the floorplan against r28's 54.9%), built by one ``make signoff
+SIGNOFF_ARGS=--record`` from an empty folder; its sign-off failed ``electrical`` (two hold
+delay cells over 300 fF) and ``clocks`` (port skew in shift mode 1.478 ns against 1.2)
+(``r29_clean_builds.rst``).
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -69,6 +75,8 @@ r25    400934a / 1a7fbb2           tree         -1.162      --          +0.151  
 r26    f1ed71e / f1ed71e           GDS          -0.174      -0.908      +0.031    0         0      1,330,343
 r27    f1ed71e / 71dc77a (r26)     ECO routed   -0.084      -0.228      +0.030    --        --     --
 r28    f1ed71e / ddc3d77 (r26)     GDS          +0.275      0           +0.050    0         0      1,330,414
+r29    f1ed71e / f5718a5           GDS          +0.275      0           +0.050    0         0      1,330,414
+r30    f1ed71e / 1fba6bc           GDS          +0.138      0           +0.031    0         0      1,339,588
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -92,4 +100,4 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``r26_release_build.rst`` (r26 to r28), ``r28_signoff.txt``, ``m01_mutants.rst`` (m01 and
 m02), ``m03_mutants.rst``, ``m04_mutants.rst``.
 The pictures ``placed_r25.png`` (r25, release 1.1's netlist), ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
-after the tree), ``routed.png`` (r21) and ``routed_r28.png`` (r28, release 1.1) are drawn by ``scripts/layout_picture.py``.
+after the tree), ``routed.png`` (r21), ``routed_r28.png`` (r28, release 1.1) and ``routed_r30.png`` (r30, the 2,056.32 um core) are drawn by ``scripts/layout_picture.py``.

@@ -12,22 +12,31 @@ polyphase filter for ports faster than the house, so that they no longer alias.
 
 ![Routed layout of release 1.1, run r28: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r28.png)
 
-**Status: release 1.1 is signed off; release 1.0 stays buildable.** Release 1.1 is run
-r28, which ended `SIGNOFF PASS` in `signoff run signoff/akeley_asrc.toml --record`
-(29 checks passed) and in `signoff run signoff/akeley_asrc.toml --release` (30 checks passed,
-`lock` and `record` among them; `signoff/pending` was empty). Its design and flow are commit ddc3d77, and the release
-run was made at c7b8130, which adds only the run's record (`runs/signoff.csv`). r28's
-synthesis to detailed routing were built from an empty build folder by one `make
-signoff` at f1ed71e (run r26, whose sign-off failed); the ECO, fill, final report, GDS,
-sign-off and own checks were built again in that folder at ddc3d77 after three ECO
-fixes, the earlier stages being kept because their inputs' content had not changed
-(`runs/r26_release_build.rst`). To rebuild release 1.1, check out ddc3d77 and run `make
-signoff` from an empty build folder; that single run has not been made (see the open
-list). The project's own checks on r28's final database pass except `make utilization`,
-whose starting utilization misses (see the open list); the utilization check stopped
-`make signoff`'s group of checks, and the groups after it (coefficient latency,
-four-state reset, scan shift, floorplan, views) were then run by hand on the same
-database, each beside its bad input, and passed.
+**Status: release 1.1 is signed off, with its starting utilization missed; the flow on
+main is one step past it and does not yet pass sign-off; release 1.0 stays buildable.**
+
+Release 1.1 is run r28: `SIGNOFF PASS` in `signoff run signoff/akeley_asrc.toml
+--record` (29 checks passed) and in `signoff run signoff/akeley_asrc.toml --release` (30
+checks passed, `lock` and `record` among them; `signoff/pending` was empty). Its design
+and flow are commit ddc3d77, and the release run was made at c7b8130, which adds only the
+run's record (`runs/signoff.csv`). Run r29 then built it again by one `make signoff` from
+an empty build folder in a clean clone of f5718a5 (the flow of ddc3d77): every database
+has r28's hash, the GDS has r28's layout, and its sign-off passed 30 checks with `record`
+among them (`runs/r29_clean_builds.rst`). To rebuild release 1.1, check out ddc3d77 and
+run `make signoff` from an empty build folder. Its own checks pass except `make
+utilization`: its netlist fills 54.9% of release 1.0's 2,026.08 um core at the floorplan,
+against the specification's 52% and the check's 2 points, so `make signoff` ends
+non-zero there.
+
+Main's flow (from 1fba6bc) keeps the 2,790 um die, which the die-area goal holds, and
+gives the core supply ring 41 um in place of 60, so that the core is 2,056.32 um and the
+same netlist fills 53.3% (`doc/plan.rst`, Core and die). Run r30 built it by one `make
+signoff SIGNOFF_ARGS=--record` from an empty folder: `make utilization` passes, but
+sign-off fails two checks, `electrical` (two hold delay cells drive 331 and 311 fF
+against 300 at slow) and `clocks` (port skew in shift mode 1.478 ns against 1.2, the
+house transmitter's falling-edge registers behind a test mux 437 um from its tree's root),
+so `make signoff` on main ends `SIGNOFF FAIL` until the ECO handles both (see the open
+list). `runs/signoff.csv` still holds r28's figures.
 
 Release 1.0 is run r21 (`SIGNOFF PASS` with `--release`, 30 checks passed). Its design
 and flow are commit 59b937c, and its release run was made at dd219d6. To rebuild it,
@@ -56,7 +65,7 @@ write their results back into the lane's own sample bank, so no memory is added.
 | Routing rules, opens and shorts | none | `routing` passes, 5 items | r28 |
 | Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 79,593 routed signal nets (`make top-layer`) | r28 |
 | Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,026.08 um | r28 |
-| Core square at 52% starting utilization | `make utilization` (52 +- 2%) | **missed**: 54.9% at the floorplan, square; 61.7% final (see the open list) | r28 |
+| Core square at 52% starting utilization | `make utilization` (52 +- 2%) | **missed**: 54.9% at the floorplan, square; 61.7% final (see the open list). Main's flow: 53.3% in a 2,056.32 um core, 60.1% final, passes (r30, whose sign-off fails two checks) | r28, r30 |
 | Alias rejection, twelve decimated pairs of rates | 90 dB | 92.04 dB worst | model `AliasTest` |
 | Passband below 0.40 of the lower of house and ring rate | within 0.1 dB | within 0.0017 dB | model `AliasTest` |
 | Latency of a decimated port | stated | 0.92 ms (192 into 96 kHz) to 2.07 ms (176.4 into 44.1 kHz) | model `LatencyTest`, specification |
@@ -138,8 +147,9 @@ the command's bars, the bench's power-up from random starts (review case N1), gl
 placement's repair without `RSZ-2008` (N4), the two faults of the tree step found in run
 r23, the SRAM clock leads within the plan's window (review case N2: 0.133 to 0.191 ns
 ahead of the flop mean at slow in r28, `make clock-report`), the ECO's moves of a far
-test clock mux and of buffers far from single-size drivers (r26 to r28), `runs/signoff.csv`, written by the `--record` run of r28, and release 1.1
-(`signoff run --release`, r28).
+test clock mux and of buffers far from single-size drivers (r26 to r28), `runs/signoff.csv`, written by the `--record` run of r28, release 1.1
+(`signoff run --release`, r28), and release 1.1 built by one `make signoff` from an empty
+folder (review case N3, r29: the same databases as r28, 30 checks passed).
 
 Every run of the bench also passes from Verilator's random start values
 (`+verilator+rand+reset+2`) with seeds 1 to 16, on the RTL of release 1.0 and on that of
@@ -161,12 +171,15 @@ resets in a run start from the state the run reached, not from random values.
 
 Open in release 1.1, and known limits:
 
-* Release 1.1's build was not one `make signoff` from an empty folder (review case N3):
-  r26 built synthesis to detailed routing that way at f1ed71e, and its sign-off failed on
-  the loop filter's select path (-0.174 ns) and on the SPI register's port skew in shift
-  mode (1.455 ns against 1.2); r28 rebuilt the ECO onwards in the same folder at
-  ddc3d77. Since the stages are keyed by content and repeat exactly at fixed thread
-  counts, a single run at ddc3d77 should give the same chip, but it was not made.
+* Main's flow does not pass sign-off (run r30, 1fba6bc, the 2,056.32 um core). Two hold
+  delay cells (`dlygate4sd3_1`, one size only) drive 331.4 and 310.5 fF against 300 at
+  slow: `hold32143` sits on a write-data net to coefficient bank C1 and drives loads up
+  to 1,400 um away, and the flow's extraction, 12% lighter than sign-off's, kept it under
+  the limit. The house transmitter's four falling-edge registers come 1.478 ns after the
+  flop mean in shift mode, against sign-off's 1.2: the house test mux lies 437 um from its
+  tree's root, under the ECO's 450 um bar for moving it. Both are for the ECO (a buffer
+  or a move for a single-size driver over its load with sign-off's margin, and a lower
+  bar or a port-arrival check for the test muxes); neither was tried.
 * The ECO's reroute moves setup: r26's select path read +0.091 ns on the first route and
   -0.174 ns at sign-off after the reroute (r22: +0.062 and -0.128 ns on the SPI read
   path). r28 met it by moving buffers to their single-size drivers before the reroute,
@@ -183,13 +196,12 @@ Open in release 1.1, and known limits:
   falling edge): the falling edge of MCLK passes the input pad in 0.72 ns against 0.19
   rising, and every test clock comes through its domain's mux, so the falling-edge
   registers on ports sit close to the bar.
-* Starting utilization is 54.9% against the specification's 52% (the project's check
-  allows 2 points, so `make utilization` fails). Release 1.1's netlist is larger and the
-  core was kept at release 1.0's 2,026.08 um, which the die-area goal (at most 7.79e6
-  um2, met at 7.7841e6) holds: 52% would need a core of about 2,082 um and a die of
-  about 2,846 um (8.10e6 um2). The two targets cannot both be met with this netlist;
-  the flow's floorplan step accepts up to 55%. The core is square (2,026.08 um), and
-  the final utilization is 61.7%.
+* Release 1.1 (r28) misses the starting utilization: 54.9% against the specification's
+  52% (the project's check allows 2 points, so `make utilization` fails on it). Its core
+  is release 1.0's 2,026.08 um, and a 52% core would not fit the die that the die-area
+  goal holds with the 60 um that the old outline left for the core ring. Main's flow
+  takes the ring down to 41 um (31 um of ring and 10 um to the pads) and reaches 53.3%
+  (r30), but is not signed off yet (above).
 * The cell count is 1.7 times the 31,000 of the estimate in release 1.0, almost all of
   it in the loop filter, and release 1.1 adds about 8,500 cells at synthesis, almost all
   in the scheduler (see `doc/plan.rst`, Cell count and LANES).
@@ -229,7 +241,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs (.ci/run on a clean clone of d2f0d9d: 1,375 s on 15 cores; 901 s for release 1.0's dd219d6)
+make test       # the checks that CI runs (.ci/run on a clean clone of 1fba6bc: 1,815 s on 15 cores beside two flow runs; d2f0d9d: 1,375 s; release 1.0's dd219d6: 901 s)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
