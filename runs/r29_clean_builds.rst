@@ -69,9 +69,24 @@ antenna, grid, power, gate-level simulation, DRC (0 markers) and LVS (21 of 21),
 two with the core ring 15.7 um from the pad cells. Figures: setup +0.138 ns
 (func slow; +0.963 shift), hold +0.031 ns (fast), 1,339,588 um2 of standard cells (r28:
 1,330,414), 60.1% final utilization, 6.39e6 um of wire, 86.1 mW, IR drop 1.62% against
-r28's 0.45% (within 3%; the rise was not traced). The project's own checks after the
-sign-off run in ``make signoff`` were not waited for; ``make utilization``, run by hand on r30's databases, passed: 53.3% at the floorplan, core 2,056.32 um
-square, 60.1% final.
+r28's 0.45% (within 3%): VSS's worst is 19.4 mV against 5.4 mV in r28, with its average
+unchanged (3.8 mV), at the cells in the corner between banks S0 and C1 (about x 2,100 to
+2,300 um, y 370 to 600 um), while VDD's worst is 4.35 mV; why that corner was not traced.
+
+The project's own checks that ``make signoff`` runs after sign-off
+were not waited for. Run by hand on r30's final database, each beside its bad input, which
+failed as it should:
+
+* ``make utilization``: PASS, 53.3% at the floorplan, core 2,056.32 um square, 60.1% final.
+* ``make clock-report`` (the flow's extraction): MCLK skew 0.515 ns (within 0.6, over the
+  0.5 aim; r28 0.443), insertion 3.030 ns, hold buffers 0.70%, SRAM clock pins 0.120 to
+  0.200 ns ahead of the flop mean (lane 3 0.120, coefficient bank 1 0.139, lanes 1 and 2
+  0.146 and 0.142 against the plan's 0.15; r28 0.133 to 0.191).
+* ``make check-floorplan``, ``make scan-shift`` (four chains), ``make coef-latency`` (9
+  stages, one-cycle accumulate loop in every lane) and ``make xcheck``: PASS.
+* ``make top-layer``: PASS (none of 79,920 routed signal nets above Metal5).
+
+``make gds-density`` and ``make views`` were not run on r30.
 
 Both misses are for the ECO: a single-size driver over its load limit on the flow's
 extraction with sign-off's 12% margin needs a buffer at its far loads or a move towards
