@@ -373,7 +373,7 @@ and from half-band designs made for the purpose.
        slot and a port back to F = 1)
 
 Release 1.0 as built
--------------------
+--------------------
 
 Reading release 1.0's reports and open list found four more cases.
 
