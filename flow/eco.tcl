@@ -137,6 +137,68 @@ proc eco_stronger {master} {
 # repair that buffered here left a buf_1 on 214 fF after rerouting and cost
 # 1.09 ns on r14's database. Slew and load are mended by a stronger driver,
 # setup by sizing and pin swaps; hold buffers are short and stay allowed.
+# Gate loads of a net, antenna diodes aside
+proc eco_signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# A driver over its limit that comes in one size only
+# Run r30's hold delay cells hold32143 and hold32193 (sg13g2_dlygate4sd3_1,
+# one size) sat at their sources and drove loads up to 1,400 um away: 331 and
+# 311 fF at sign-off's slow corner against 300, and sizing had nothing to
+# offer. Such a driver gets a buffer beside it that takes every load of its
+# net, antenna diodes included, so that a strong cell drives the wire and the
+# weak one only the buffer's input. Detailed placement legalizes the buffer.
+set eco_split_cell sg13g2_buf_8
+
+proc eco_split_net {inst cell} {
+    set block [ord::get_db_block]
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            lappend outputs $iterm
+        }
+    }
+    if {[llength $outputs] != 1} {
+        utl::warn FLW 927 "ECO: [$inst getName] has [llength $outputs] driven outputs and is left as it is."
+        return 0
+    }
+    set net [[lindex $outputs 0] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+        utl::warn FLW 928 "ECO: [$inst getName] drives a port and is left as it is."
+        return 0
+    }
+    set index 0
+    while {[$block findInst eco_split_$index] ne "NULL"} {
+        incr index
+    }
+    set name eco_split_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set split [odb::dbNet_create $block ${name}_net]
+    set moved 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            $iterm disconnect
+            $iterm connect $split
+            incr moved
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 926 [format "ECO: %s (%s) drives %s, which takes its %d loads." \
+        [$inst getName] [[$inst getMaster] getName] $name $moved]
+    return 1
+}
+
 set before [eco_snapshot]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
@@ -151,15 +213,18 @@ eco_read before $eco_drive_margin
 set weak [eco_weak_drivers]
 eco_read before 1.0
 set resized 0
+set split 0
 dict for {name inst} $weak {
     set stronger [eco_stronger [$inst getMaster]]
     if {$stronger ne "NULL"} {
         utl::info FLW 922 "ECO: $name [[$inst getMaster] getName] to [$stronger getName]."
         $inst swapMaster $stronger
         incr resized
+    } else {
+        incr split [eco_split_net $inst $eco_split_cell]
     }
 }
-utl::info FLW 923 "ECO: $resized drivers made stronger for slew and load."
+utl::info FLW 923 "ECO: $resized drivers made stronger and $split given a buffer for slew and load."
 # Buffers far from a driver that sizing cannot help
 # On r26 the loop filter's select path stayed the worst after each reroute
 # (-0.174 and -0.084 ns at sign-off), and sizing found nothing to do there:
@@ -192,16 +257,11 @@ proc eco_buffers_to_drivers {margin reach {dry 0}} {
                 || [eco_stronger $master] ne "NULL"} {
                 continue
             }
-            set loads {}
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-                    lappend loads [$load getInst]
-                }
-            }
+            set loads [eco_signal_loads [$iterm getNet]]
             if {[llength $loads] != 1} {
                 continue
             }
-            set buffer [lindex $loads 0]
+            set buffer [[lindex $loads 0] getInst]
             set name [$buffer getName]
             if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]
                 || [$buffer getPlacementStatus] ne "PLACED" || [dict exists $moved $name]} {
@@ -245,6 +305,63 @@ repair_timing -setup -sequence "sizeup,swap" -setup_margin $eco_setup_margin -re
 if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
+# Hold cells that the repair left away from their loads
+# In run r30 this repair put hold32143 and hold32193 (sg13g2_dlygate4sd3_1)
+# at their sources, with every load up to 1,400 um away: 331 and 311 fF at
+# sign-off's slow corner against the cell's 300, which this view, with no
+# wire on a new net (EST-0027), could not show. A cell that this repair added
+# (the resizer names them hold*) is moved to the centre of its loads when it
+# lies further than a reach from it, so that its source, which drove that
+# wire before the repair, drives it again and the delay cell drives a short
+# net. A chain of new cells is settled in further passes.
+set eco_hold_reach 150.0
+
+proc eco_hold_cells_to_loads {before reach} {
+    set block [ord::get_db_block]
+    set moved [dict create]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set count 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] || ![string match hold* $name]} {
+                continue
+            }
+            set out [$inst findITerm X]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+                continue
+            }
+            set loads [eco_signal_loads [$out getNet]]
+            if {[llength $loads] == 0} {
+                continue
+            }
+            set sx 0.0
+            set sy 0.0
+            foreach load $loads {
+                lassign [[$load getInst] getLocation] lx ly
+                set sx [expr {$sx + $lx}]
+                set sy [expr {$sy + $ly}]
+            }
+            set cx [expr {int($sx / [llength $loads])}]
+            set cy [expr {int($sy / [llength $loads])}]
+            lassign [$inst getLocation] x y
+            set distance [expr {(abs($cx - $x) + abs($cy - $y)) / 1000.0}]
+            if {$distance <= $reach} {
+                continue
+            }
+            utl::info FLW 929 [format "ECO: hold cell %s (%s) moved %.0f um to the centre of its %d loads." \
+                $name [[$inst getMaster] getName] $distance [llength $loads]]
+            $inst setLocation $cx $cy
+            dict set moved $name 1
+            incr count
+        }
+        if {$count == 0} {
+            break
+        }
+    }
+    utl::info FLW 930 "ECO: [dict size $moved] hold cells moved to their loads."
+    return [dict size $moved]
+}
+eco_hold_cells_to_loads $before $eco_hold_reach
 detailed_placement
 check_placement -verbose
 

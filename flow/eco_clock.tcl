@@ -333,16 +333,11 @@ proc eco_clock_test_muxes {} {
             continue
         }
         set out [$mux findITerm X]
-        set roots {}
-        foreach iterm [[$out getNet] getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-                lappend roots [$iterm getInst]
-            }
-        }
+        set roots [eco_signal_loads [$out getNet]]
         if {[llength $roots] != 1} {
             continue
         }
-        set root [lindex $roots 0]
+        set root [[lindex $roots 0] getInst]
         lassign [$mux getLocation] mx my
         lassign [$root getLocation] rx ry
         set distance [expr {(abs($rx - $mx) + abs($ry - $my)) / 1000.0}]
@@ -383,7 +378,46 @@ proc eco_clock_test_muxes {} {
     return $moved
 }
 
+# Test clock feed on the root of the built tree
+# The trunk hangs the port domains' test clock muxes on mclk_test_feed at its
+# end (flow/cts_clocks.tcl), but the tree builder takes the feed for one of
+# its sinks: in run r30 it came off clknet_leaf_76_mclk_root, about 1.1 ns
+# after the root, and in shift mode the house transmitter's falling-edge
+# registers came 1.478 ns after the flop mean at sign-off (limit 1.2). On
+# r30's global-route database with the platform's estimates, in the shift
+# mode's constraints, they read +1.567 ns and the receivers of port 3 +1.201;
+# the feed on the root buffer's output moved them to +0.611 and +0.261, and
+# left every port register within 0.62 ns of the mean (the SPI's rising-edge
+# registers at -0.568); on the first level below the root, +0.741 and -0.442.
+# The port domains' flops then clock earlier in shift mode, and the hold
+# repair after this balance reads the new paths on mclk_test.
+proc eco_clock_test_feed {} {
+    set block [ord::get_db_block]
+    set feed [$block findInst mclk_test_feed]
+    set root [$block findInst clkbuf_0_mclk_root]
+    if {$feed eq "NULL" || $root eq "NULL"} {
+        utl::error FLW 949 "ECO clock: no mclk_test_feed or clkbuf_0_mclk_root in the database."
+    }
+    set input [$feed findITerm A]
+    set old [$input getNet]
+    set net [[$root findITerm X] getNet]
+    if {$old eq $net} {
+        return 0
+    }
+    if {[eco_clock_loads $net] >= $::eco_clock_fanout} {
+        utl::warn FLW 950 "ECO clock: [$net getName] has no room for mclk_test_feed."
+        return 0
+    }
+    set early [eco_clock_arrival $input]
+    $input disconnect
+    $input connect $net
+    utl::info FLW 951 [format "ECO clock: mclk_test_feed from %s to %s, its input from %.3f to %.3f ns." \
+        [$old getName] [$net getName] $early [eco_clock_arrival $input]]
+    return 1
+}
+
 proc eco_clock_balance {} {
+    eco_clock_test_feed
     lassign [eco_clock_flops] mean gates
     set latest [tcl::mathfunc::max {*}[dict values $gates]]
     utl::info FLW 944 [format "ECO clock: flop mean %.3f ns, latest gated flop %.3f ns, %d leaf gates." \
