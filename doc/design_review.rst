@@ -409,7 +409,9 @@ Reading release 1.0's reports and open list found four more cases.
        extracted view.
      - ``make clock-report`` on run r22 (release 1.0's netlist): every SRAM lead 0.099
        to 0.197 ns at slow, coefficient bank 3 1 ps short of the window; on run r28
-       (release 1.1): every SRAM lead 0.133 to 0.191 ns at slow, within the window
+       (release 1.1's first build): every SRAM lead 0.133 to 0.191 ns at slow, within
+       the window; on run r32 (release 1.1), 0.108 to 0.194 ns at slow on the release
+       run's parasitics
    * - N3
      - Release 1.0 was built in two make invocations at two commits whose inputs up to
        routing were identical, not in one ``make signoff``.
@@ -421,8 +423,12 @@ Reading release 1.0's reports and open list found four more cases.
        ``--record`` and ``--release``; run r29, one ``make signoff`` from an empty folder
        in a clean clone of f5718a5 (the flow of ddc3d77), gave databases with r28's
        hashes and the same GDS layout, and its sign-off passed 30 checks. That
-       ``make signoff`` still ends non-zero on ``make utilization`` (54.9%); run r30, with
-       the 52% core, fails sign-off on two checks.
+       ``make signoff`` still ended non-zero on ``make utilization`` (54.9%), and run
+       r30, with the 52% core, failed sign-off on two checks, which the ECO of 9c1ea6b
+       closes. Met in full by run r32: one ``make signoff SIGNOFF_ARGS=--record`` from
+       an empty folder in a clean clone of 9c1ea6b (``SIGNOFF PASS``, every own check
+       passing, 53.3% at the floorplan), then ``signoff run --release`` on that build
+       (``SIGNOFF PASS``).
    * - N4
      - Global placement's timing-driven repair stopped on ``RSZ-2008`` whenever its input
        changed, so the flow kept release 1.0's floorplan around it. The release 1.1

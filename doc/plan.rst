@@ -849,6 +849,9 @@ script's own area count leaves out the tie cells that the floorplan adds (one fo
 constant pin, 4,049 in release 1.1, 0.7 points), and it stops when no side on the step
 lies between 54% and the ring's limit.
 
+Release 1.1 is signed off in this core (run r32: 53.3% at the floorplan, 60.1%
+after routing, ``make utilization``).
+
 Macros
 ------
 
@@ -975,6 +978,21 @@ tap input, read on run r22's tree), and the one nearest 0.15 ns is taken if it l
 within the window. In run r22 this brought lane 3 from 0.086 to 0.187 ns, on a delay cell
 fed from the tree of the clock gates, and coefficient bank 1 from 0.098 to 0.133 ns, with
 0.445 ns of skew.
+
+In test mode the port domains' clocks come from MCLK through their test clock muxes,
+which hang on a buffer of their own, ``mclk_test_feed``, at the trunk's end. The tree
+builder takes that buffer for one of its sinks and puts it on a leaf net, about 1.1 ns
+after the tree's root. In run r30 the house transmitter's falling-edge registers then
+came 1.478 ns after the flop mean in the shift mode at sign-off, against sign-off's
+1.2 ns for registers on port paths. The ECO's balance therefore moves the feed's input to
+the output of the tree's root buffer. On r30's database after global routing, with the
+platform's estimates in the shift mode's constraints, that took the transmitter from
++1.567 to +0.611 ns and receiver 3 from +1.201 to +0.261 ns, with every port register
+within 0.62 ns of the mean (the SPI's rising-edge registers at -0.568 ns); the first
+level below the root gave +0.741 and -0.442 ns. The port domains' flops then clock
+earlier in the shift mode, and the hold repair after the balance reads those paths on
+``mclk_test`` (38 hold buffers in run r31). Run r31 read 0.649 ns of port skew at
+sign-off.
 
 Hold at the SRAM inputs
 -----------------------

@@ -3,7 +3,7 @@ Runs
 
 Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
 uncertainty. Until the tree is built, clocks are ideal and hold is not meaningful. Runs
-on a working tree name its time instead of a commit. From r08 on, slack is the worst of
+on a working tree name its time instead of a commit ("wt" in r12 and r15). From r08 on, slack is the worst of
 ``signoff run`` over modes and corners on its own extraction, DRC counts the deck's
 markers and area is the standard-cell area in um2. r10 is c5751b1 with repair at global
 route switched on; r11's DRC check timed out (t.o.), see ``r11_signoff.txt``. r12's
@@ -42,7 +42,13 @@ r28's and its sign-off passed 30 checks. r30 is 1fba6bc, the same netlist in a 2
 um core (53.3% at the floorplan against r28's 54.9%), built by one ``make signoff
 SIGNOFF_ARGS=--record`` from an empty folder; its sign-off failed ``electrical`` (two hold
 delay cells over 300 fF) and ``clocks`` (port skew in shift mode 1.478 ns against 1.2)
-(``r29_clean_builds.rst``).
+(``r29_clean_builds.rst``). r31 is r30's route rebuilt from an empty folder at 1fba6bc
+(the same ``5_2_route.odb`` as r32), with the ECO of 9c1ea6b and the rest of the flow,
+judged by ``signoff run --only timing`` and then by a whole ``signoff run`` without
+``--record``, which failed only ``record`` (r28's figures were still committed). r32 is
+release 1.1: a clean clone of 9c1ea6b with an empty build folder running ``make signoff
+SIGNOFF_ARGS=--record`` once, then ``signoff run --release`` on that build
+(``r31_release_build.rst``, ``r32_signoff.txt``).
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -58,10 +64,10 @@ r08    751886e / 3653d1e           routed       -1.392      --          -0.137  
 r09    751886e / c5751b1           GDS          -1.561      -15.08      -0.027    0         1,220  1,150,300
 r10    751886e / c5751b1 +         GDS          -1.212      -14.68      -0.029    0         --     1,150,800
 r11    751886e / ba32f82           GDS          +0.144      0           +0.030    0         t.o.   1,156,400
-r12    751886e / working tree 15:40 routed       -1.090      --          -0.027    0         --     --
+r12    751886e / wt 15:40          routed       -1.090      --          -0.027    0         --     --
 r13    751886e / aec2662           placement    --          --          --        --        --     --
 r14    751886e / b402e74           GDS          -0.055      -0.055      +0.066    0         416    1,195,152
-r15    751886e / working tree 21:10 placement    -0.820      -167        --        --        --     --
+r15    751886e / wt 21:10          placement    -0.820      -167        --        --        --     --
 r16    751886e / r14 database      ECO routed   +0.027      0           +0.069    0         --     --
 r17    751886e / 5348ef2           ECO routed   +0.125      0           +0.017    0         --     --
 r18    751886e / edca86f           GDS          +0.146      0           +0.015    0         6      1,194,900
@@ -77,6 +83,8 @@ r27    f1ed71e / 71dc77a (r26)     ECO routed   -0.084      -0.228      +0.030  
 r28    f1ed71e / ddc3d77 (r26)     GDS          +0.275      0           +0.050    0         0      1,330,414
 r29    f1ed71e / f5718a5           GDS          +0.275      0           +0.050    0         0      1,330,414
 r30    f1ed71e / 1fba6bc           GDS          +0.138      0           +0.031    0         0      1,339,588
+r31    f1ed71e / 9c1ea6b (r30)     GDS          +0.241      0           +0.028    0         0      1,340,268
+r32    f1ed71e / 9c1ea6b           GDS          +0.241      0           +0.028    0         0      1,340,268
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -97,7 +105,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``r26_release_build.rst`` (r26 to r28), ``r28_signoff.txt``, ``m01_mutants.rst`` (m01 and
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``r26_release_build.rst`` (r26 to r28), ``r28_signoff.txt``, ``r29_clean_builds.rst`` (r29 and r30), ``r31_release_build.rst`` (r31 and r32), ``r32_signoff.txt``, ``m01_mutants.rst`` (m01 and
 m02), ``m03_mutants.rst``, ``m04_mutants.rst``.
 The pictures ``placed_r25.png`` (r25, release 1.1's netlist), ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
-after the tree), ``routed.png`` (r21), ``routed_r28.png`` (r28, release 1.1) and ``routed_r30.png`` (r30, the 2,056.32 um core) are drawn by ``scripts/layout_picture.py``.
+after the tree), ``routed.png`` (r21), ``routed_r28.png`` (r28), ``routed_r30.png`` (r30, the 2,056.32 um core) and ``routed_r32.png`` (r32, release 1.1) are drawn by ``scripts/layout_picture.py``.

@@ -10,33 +10,39 @@ loaded over SPI. The chip is one flat level, `akeley_asrc`, with eight 512x64 SR
 a 64-pad ring with seal ring and fill. Release 1.1 adds half-band decimation ahead of the
 polyphase filter for ports faster than the house, so that they no longer alias.
 
-![Routed layout of release 1.1, run r28: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r28.png)
+![Routed layout of release 1.1, run r32: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r32.png)
 
-**Status: release 1.1 is signed off, with its starting utilization missed; the flow on
-main is one step past it and does not yet pass sign-off; release 1.0 stays buildable.**
+**Status: release 1.1 is signed off (run r32, design and flow at 9c1ea6b); release 1.0
+stays buildable.**
 
-Release 1.1 is run r28: `SIGNOFF PASS` in `signoff run signoff/akeley_asrc.toml
---record` (29 checks passed) and in `signoff run signoff/akeley_asrc.toml --release` (30
-checks passed, `lock` and `record` among them; `signoff/pending` was empty). Its design
-and flow are commit ddc3d77, and the release run was made at c7b8130, which adds only the
-run's record (`runs/signoff.csv`). Run r29 then built it again by one `make signoff` from
-an empty build folder in a clean clone of f5718a5 (the flow of ddc3d77): every database
-has r28's hash, the GDS has r28's layout, and its sign-off passed 30 checks with `record`
-among them (`runs/r29_clean_builds.rst`). To rebuild release 1.1, check out ddc3d77 and
-run `make signoff` from an empty build folder. Its own checks pass except `make
-utilization`: its netlist fills 54.9% of release 1.0's 2,026.08 um core at the floorplan,
-against the specification's 52% and the check's 2 points, so `make signoff` ends
-non-zero there.
+Release 1.1 is run r32: a clean clone of 9c1ea6b with an empty build folder ran `make
+signoff SIGNOFF_ARGS=--record` once, which ended `SIGNOFF PASS` (29 checks passed), and then
+`signoff run signoff/akeley_asrc.toml --release` on that build ended `SIGNOFF PASS`
+(30 checks passed, `lock` and `record` among them; `signoff/pending` is empty;
+`runs/r32_signoff.txt`). Every project check that `make signoff` runs
+after it passed, each beside its bad input (top layer, density, clock report, utilization,
+coefficient latency, four-state reset, scan shift, floorplan and views). The `--record` run's figures are
+committed as `runs/signoff.csv` in the commit that adds `runs/r32_signoff.txt`, whose
+design and flow files are those of 9c1ea6b. To rebuild release 1.1, check out that
+commit and run `make signoff` from an empty build folder (at 9c1ea6b itself, a plain
+`make signoff` fails only `record`, since the figures committed there are the earlier
+build r28's; `SIGNOFF_ARGS=--record` rebuilds it there).
 
-Main's flow (from 1fba6bc) keeps the 2,790 um die, which the die-area goal holds, and
-gives the core supply ring 41 um in place of 60, so that the core is 2,056.32 um and the
-same netlist fills 53.3% (`doc/plan.rst`, Core and die). Run r30 built it by one `make
-signoff SIGNOFF_ARGS=--record` from an empty folder: `make utilization` passes, but
-sign-off fails two checks, `electrical` (two hold delay cells drive 331 and 311 fF
-against 300 at slow) and `clocks` (port skew in shift mode 1.478 ns against 1.2, the
-house transmitter's falling-edge registers behind a test mux 437 um from its tree's root),
-so `make signoff` on main ends `SIGNOFF FAIL` until the ECO handles both (see the open
-list). `runs/signoff.csv` still holds r28's figures.
+What changed against release 1.0: a port whose rate class is above the house's is
+decimated by 2 or 4 by half-band stages (S2 with 87 taps, and S1 with 23 ahead of it at
+4) that run on the MAC lanes and write their results back into the lane's own sample
+bank, so no memory is added (review case C3 closed); the bench powers up from random
+start values (N1); the ECO brings every SRAM clock pin within the plan's lead window (N2);
+the release is one `make signoff` from an empty folder (N3); global placement's repair no
+longer stops on `RSZ-2008` (N4); the core is 2,056.32 um square in the same 2,790 um die
+(53.3% at the floorplan); and the ECO puts the port domains' test clock feed back on the
+tree's root and gives a single-size driver over its load a buffer that takes its loads.
+
+An earlier build of the same RTL, r28 (design and flow ddc3d77, release run at c7b8130),
+also passed `--record` and `--release`, but in release 1.0's 2,026.08 um core, where its
+netlist filled 54.9% against the specification's 52% (`make utilization` failed). Run r30
+built the 2,056.32 um core and failed two sign-off checks, which the ECO of 9c1ea6b
+closes (`runs/r31_release_build.rst`).
 
 Release 1.0 is run r21 (`SIGNOFF PASS` with `--release`, 30 checks passed). Its design
 and flow are commit 59b937c, and its release run was made at dd219d6. To rebuild it,
@@ -44,40 +50,40 @@ check out 59b937c and run `make signoff` from an empty build folder.
 
 ## Targets of release 1.1
 
-Run r28 (`runs/r26_release_build.rst`), judged by `signoff run --record` and then
-`--release` on the same final database. Slow corner (1.08 V, 125 C) with 5% OCV, hold
-also at the typical and fast corners, parasitics extracted by `signoff run` unless
-noted. A port whose rate class is above the house's is decimated by 2 or 4 by half-band
-stages (S2 with 87 taps, and S1 with 23 ahead of it at 4) that run on the MAC lanes and
-write their results back into the lane's own sample bank, so no memory is added.
+Run r32 (`runs/r31_release_build.rst`), judged by `signoff run --record` in its `make
+signoff` and then `--release` on the same final database. Slow corner (1.08 V, 125 C) with
+5% OCV, hold also at the typical and fast corners, parasitics extracted by `signoff run`
+unless noted. The model and bench figures come from the same RTL (frozen at 906560f with
+two changes since, see below), through the bench, coverage and mutant checks of the same
+sign-off run where named.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.275 ns at slow (a loop multiplier clock gate's enable); +3.381 typical, +4.035 fast | r28 `slack` |
-| Scan shift, `shift` | 40 ns | +1.278 ns worst, slow (`spi_miso`) | r28 `slack` |
-| Hold, both modes, three corners | 50 ps uncertainty | +0.050 ns worst (fast) | r28 `slack` |
-| Registers on port paths | sign-off's `clocks` bars | 1.170 ns against 1.2 in shift mode at slow (house `sdata[0]`, falling edge); every other group well inside | r28 `clocks` |
-| MCLK skew, insertion, SRAM leads, hold buffers | 0.6 ns (aim 0.5), 3.5 ns, 0.15 ns lead, 8% | on the release run's slow parasitics: skew 0.544 ns (within 0.6, over the aim), insertion 3.125 ns, every SRAM 0.138 to 0.176 ns ahead of the flop mean; fast: 0.247 ns and 1.365 ns; hold buffers 0.69% (564 cells). On the flow's extraction (`make clock-report`): 0.443 ns, 3.029 ns, leads 0.133 to 0.191 ns | `runs/release_clock.txt` |
-| Static IR drop, VDD and VSS | 3% | 0.37% (4.39 mV) and 0.45% (5.38 mV) | r28 `ir` |
-| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes at all three corners | r28 |
-| DRC with seal ring and fill, main decks | no marker | 0 markers | r28 `drc` |
-| LVS | clean | 21 of 21 items | r28 `lvs` |
-| Routing rules, opens and shorts | none | `routing` passes, 5 items | r28 |
-| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 79,593 routed signal nets (`make top-layer`) | r28 |
-| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,026.08 um | r28 |
-| Core square at 52% starting utilization | `make utilization` (52 +- 2%) | **missed**: 54.9% at the floorplan, square; 61.7% final (see the open list). Main's flow: 53.3% in a 2,056.32 um core, 60.1% final, passes (r30, whose sign-off fails two checks) | r28, r30 |
+| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.241 ns at slow; +3.396 typical, +4.119 fast | r32 `slack` |
+| Scan shift, `shift` | 40 ns | +1.974 ns worst, slow | r32 `slack` |
+| Hold, both modes, three corners | 50 ps uncertainty | +0.028 ns worst (fast, both modes); +0.082 typical, +0.204 slow | r32 `slack` |
+| Registers on port paths | sign-off's `clocks` bars | 0.649 ns worst (the SPI's `miso` register in `func`, against 1.5; in `shift` 0.623 ns against 1.2, the house transmitter's `sdata[3]`); r30 read 1.478 ns in `shift` | r32 `clocks` |
+| MCLK skew, insertion, SRAM leads, hold buffers | 0.6 ns (aim 0.5), 3.5 ns, 0.15 ns lead, 8% | on the release run's slow parasitics: skew 0.525 ns (within 0.6, over the aim), insertion 3.115 ns, every SRAM 0.108 to 0.194 ns ahead of the flop mean; fast: 0.224 ns and 1.343 ns; hold buffers 0.75% (609 cells). On the flow's extraction (`make clock-report`): 0.509 ns, 3.022 ns, leads 0.122 to 0.200 ns | `runs/release_clock.txt`, `make clock-report` |
+| Static IR drop, VDD and VSS | 3% | 0.36% (4.36 mV) and 1.62% (19.5 mV) | r32 `ir` |
+| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes at all three corners in both modes (r30: two hold delay cells at 331 and 311 fF against 300) | r32 |
+| DRC with seal ring and fill, main decks | no marker | 0 markers (854 `Pad.fR` markers inside the pads' black boxes not counted) | r32 `drc` |
+| LVS | clean | 21 of 21 items | r32 `lvs` |
+| Routing rules, opens and shorts | none | `routing` passes, 5 items, 0 of 80,064 signal nets open | r32 |
+| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 79,960 routed signal nets (`make top-layer`) | r32 |
+| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,056.32 um | r32 |
+| Core square at 52% starting utilization | `make utilization` (52 +- 2%) | 53.3% at the floorplan, core 2,056.32 um square; 60.1% final | r32 |
 | Alias rejection, twelve decimated pairs of rates | 90 dB | 92.04 dB worst | model `AliasTest` |
 | Passband below 0.40 of the lower of house and ring rate | within 0.1 dB | within 0.0017 dB | model `AliasTest` |
 | Latency of a decimated port | stated | 0.92 ms (192 into 96 kHz) to 2.07 ms (176.4 into 44.1 kHz) | model `LatencyTest`, specification |
 | Decimated workloads, 16 channels, 64 frames | no overrun or dropped frame, bit for bit | met; engine busy 764 of 1,159 cycles a house frame at 96 kHz, 1,020 of 2,570 at 44.1 kHz | bench `workload_dec` |
-| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r28 `bench` |
-| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r28 `bench` |
-| Accumulate loop; coefficient address to accumulator | one cycle; at most 11 stages | one cycle in every lane; 9 stages in every lane (final database's netlist) | `make coef-latency` |
-| Coverage and mutants | the command's bars | 99.80% lines, 99.56% branches; mutants 26 of 30, control 19 of 20 | r28 |
+| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r32 `bench` |
+| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r32 `bench` |
+| Accumulate loop; coefficient address to accumulator | one cycle; at most 11 stages | one cycle in every lane (56 of 56 accumulator bits); 9 stages in every lane (final database's netlist) | `make coef-latency` |
+| Coverage and mutants | the command's bars | 99.80% lines, 99.56% branches; mutants 26 of 30, control 19 of 20 | r32 |
 | Random starts | every bench run | 192 of 192 runs (12 runs, seeds 1 to 16) at f1ed71e | `make bench-random` |
-| Cell count (estimate, not a limit) | about 31,000 | 72,811 at synthesis, 58,613 logic cells, 9,029 registers | r28 |
-| Power, 192 kHz workload, typical | none set | 86.2 mW, 45.9 mW of it in the clock network | r28 `power` |
-| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed, `record` among them; `runs/r28_signoff.txt`) | r28 / ddc3d77, c7b8130 |
+| Cell count (estimate, not a limit) | about 31,000 | 72,811 at synthesis; 58,613 cells by `size`'s count, buffers and ties aside (at most 93,000; 62,000 planned); 1,340,268 um2 of standard cells after routing | r32 |
+| Power, 192 kHz workload, typical | none set | 86.1 mW | r32 `power` |
+| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF PASS` with `--record` and with `--release` (`runs/r32_signoff.txt`) | r32 / 9c1ea6b |
 
 ## Targets of release 1.0
 
@@ -145,11 +151,14 @@ release 1.1: the specification's Decimation section with its review (D1 to D7 in
 rate-change tests, the decimation RTL, the decimated bench runs, coverage and mutants at
 the command's bars, the bench's power-up from random starts (review case N1), global
 placement's repair without `RSZ-2008` (N4), the two faults of the tree step found in run
-r23, the SRAM clock leads within the plan's window (review case N2: 0.133 to 0.191 ns
-ahead of the flop mean at slow in r28, `make clock-report`), the ECO's moves of a far
-test clock mux and of buffers far from single-size drivers (r26 to r28), `runs/signoff.csv`, written by the `--record` run of r28, release 1.1
-(`signoff run --release`, r28), and release 1.1 built by one `make signoff` from an empty
-folder (review case N3, r29: the same databases as r28, 30 checks passed).
+r23, the SRAM clock leads within the plan's window (review case N2: 0.108 to 0.194 ns ahead of
+the flop mean at slow on r32's release parasitics, `runs/release_clock.txt`), the ECO's moves of a far test clock mux
+and of buffers far from single-size drivers (r26 to r28), the test clock feed on the
+tree's root and the delay cells over their load (r30's two sign-off misses, closed in
+r32), the 52% core in the 2,790 um die (53.3% at the floorplan, r32), release 1.1 built
+by one `make signoff` from an empty folder and signed off with `--record` and
+`--release` (review case N3, r32), and `runs/signoff.csv`, written by r32's `--record`
+run.
 
 Every run of the bench also passes from Verilator's random start values
 (`+verilator+rand+reset+2`) with seeds 1 to 16, on the RTL of release 1.0 and on that of
@@ -171,15 +180,6 @@ resets in a run start from the state the run reached, not from random values.
 
 Open in release 1.1, and known limits:
 
-* Main's flow does not pass sign-off (run r30, 1fba6bc, the 2,056.32 um core). Two hold
-  delay cells (`dlygate4sd3_1`, one size only) drive 331.4 and 310.5 fF against 300 at
-  slow: `hold32143` sits on a write-data net to coefficient bank C1 and drives loads up
-  to 1,400 um away, and the flow's extraction, 12% lighter than sign-off's, kept it under
-  the limit. The house transmitter's four falling-edge registers come 1.478 ns after the
-  flop mean in shift mode, against sign-off's 1.2: the house test mux lies 437 um from its
-  tree's root, under the ECO's 450 um bar for moving it. Both are for the ECO (a buffer
-  or a move for a single-size driver over its load with sign-off's margin, and a lower
-  bar or a port-arrival check for the test muxes); neither was tried.
 * The ECO's reroute moves setup: r26's select path read +0.091 ns on the first route and
   -0.174 ns at sign-off after the reroute (r22: +0.062 and -0.128 ns on the SPI read
   path). r28 met it by moving buffers to their single-size drivers before the reroute,
@@ -188,20 +188,27 @@ Open in release 1.1, and known limits:
   final figure. The ECO's view after its clock balance and sizing also read that path
   0.35 ns better than before them, which was not traced; the buffer moves now use the
   view before the balance.
-* MCLK skew on the release run's slow parasitics is 0.544 ns, within the specification's
-  0.6 ns but over its 0.5 ns aim (0.443 ns on the flow's extraction); the latest flop is
-  in the loop filter's context 4 and the earliest a register block flop
-  (`runs/release_clock.txt`). The ECO's balance acts on the flow's extraction only.
-* Port skew in shift mode is 1.170 ns against sign-off's 1.2 (the house output register,
-  falling edge): the falling edge of MCLK passes the input pad in 0.72 ns against 0.19
-  rising, and every test clock comes through its domain's mux, so the falling-edge
-  registers on ports sit close to the bar.
-* Release 1.1 (r28) misses the starting utilization: 54.9% against the specification's
-  52% (the project's check allows 2 points, so `make utilization` fails on it). Its core
-  is release 1.0's 2,026.08 um, and a 52% core would not fit the die that the die-area
-  goal holds with the 60 um that the old outline left for the core ring. Main's flow
-  takes the ring down to 41 um (31 um of ring and 10 um to the pads) and reaches 53.3%
-  (r30), but is not signed off yet (above).
+* MCLK skew on the release run's slow parasitics is 0.525 ns, within the specification's
+  0.6 ns but over its 0.5 ns aim (0.509 ns on the flow's extraction); the latest flop is
+  in the loop filter's context 4 (3.115 ns) and the earliest coefficient bank 2's clock
+  pin (2.426 ns, 0.194 ns ahead of the flop mean, inside the plan's lead window), so the
+  SRAM lead adds to the flop spread (`runs/release_clock.txt`). The ECO's balance left
+  one gate copy of context 4 with no tree net in reach (`FLW-0941`), and it acts on the
+  flow's extraction only.
+* The port domains' test clock feed is put on the tree's root by the ECO, because the
+  tree builder takes it for one of its sinks and puts it on a leaf (r30: 1.1 ns late,
+  1.478 ns of port skew in shift mode). The tree step itself could keep the feed out of
+  the tree and hang it on the root afterwards, as it does for the SRAM clock pins; that
+  was not tried. The feed on the root adds 38 hold buffers in the ECO for the shift
+  mode's paths from the port domains, and hold at the fast corner is +0.028 ns (r32),
+  against +0.050 ns in r28.
+* VSS's static IR drop is 1.62% (19.5 mV, within 3%) against 0.45% in r28, at the cells
+  in the corner between banks S0 and C1 (r30 and r32); VDD's is 0.36%. Why that corner
+  drops more in the larger core was not traced.
+* `record` in r32's release run compares with r32's own `--record` figures. Against
+  r28's, the timed endpoints rose from 60,426 to 60,428 and the excepted endpoints from
+  19,222 to 19,226 (each exception's reach is recorded so that a widening shows); the
+  four endpoints were not traced to their cells.
 * The cell count is 1.7 times the 31,000 of the estimate in release 1.0, almost all of
   it in the loop filter, and release 1.1 adds about 8,500 cells at synthesis, almost all
   in the scheduler (see `doc/plan.rst`, Cell count and LANES).
@@ -261,11 +268,14 @@ script stands in for it.
 `make signoff` builds the clock tree and routes the chip. Before the filler cells,
 `flow/eco.tcl` extracts the routed chip as sign-off does (the kit's rule set, 20 ohm a
 cut on Via1 to Via4, capacitance times 1.12 at slow and 0.88 at fast), makes drivers
-stronger where a pin would be over its slew or load limit on 25% more capacitance,
+stronger where a pin would be over its slew or load limit on 25% more capacitance (a
+driver that comes in one size only gets a `buf_8` beside it that takes its loads),
 moves a buffer to its driver where the driver comes in one size only, lies more than
-50 um away and the path is within 0.5 ns, repairs setup by sizing and hold, and routes
-the chip again; its log gives the extracted slack before the repair. Before the sizing it
-balances MCLK (`flow/eco_clock.tcl`): a clock gate copy whose flops come more than 0.15
+50 um away and the path is within 0.5 ns, repairs setup by sizing and hold, moves a hold
+cell that its repair left more than 150 um from the centre of its loads to that centre,
+and routes the chip again; its log gives the extracted slack before the repair. Before the sizing it
+balances MCLK (`flow/eco_clock.tcl`): the port domains' test clock feed goes onto the
+output of the tree's root buffer, a clock gate copy whose flops come more than 0.15
 ns after the flop mean moves to a tree net that brings them near it, an SRAM clock tap
 whose lead is more than 0.05 ns from the plan's 0.15 ns gets the cell, tree net or
 removal that brings it nearest, and a test clock mux more than 450 um from its tree's
