@@ -306,14 +306,16 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 # Hold cells that the repair left away from their loads
-# In run r30 this repair put hold32143 and hold32193 (sg13g2_dlygate4sd3_1)
-# at their sources, with every load up to 1,400 um away: 331 and 311 fF at
-# sign-off's slow corner against the cell's 300, which this view, with no
-# wire on a new net (EST-0027), could not show. A cell that this repair added
-# (the resizer names them hold*) is moved to the centre of its loads when it
-# lies further than a reach from it, so that its source, which drove that
-# wire before the repair, drives it again and the delay cell drives a short
-# net. A chain of new cells is settled in further passes.
+# In run r30 the hold repair after global routing left hold32143 and
+# hold32193 (sg13g2_dlygate4sd3_1) at their sources, with loads up to
+# 1,400 um away: 331 and 311 fF at sign-off's slow corner against the cell's
+# 300. Those two are mended above (eco_split_net). A cell that the repair
+# here adds would not show such a wire, since this view gives a new net no
+# wire (EST-0027). A cell that this repair added (the resizer names them
+# hold*) is therefore moved to the centre of its loads when it lies further
+# than a reach from it, so that its source, which drove that wire before the
+# repair, drives it again and the delay cell drives a short net. A chain of
+# new cells is settled in further passes.
 set eco_hold_reach 150.0
 
 proc eco_hold_cells_to_loads {before reach} {

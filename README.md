@@ -12,8 +12,8 @@ polyphase filter for ports faster than the house, so that they no longer alias.
 
 ![Routed layout of release 1.1, run r32: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r32.png)
 
-**Status: release 1.1 is signed off (run r32, design and flow at 9c1ea6b); release 1.0
-stays buildable.**
+**Status: release 1.1 is signed off (run r32, design and flow at 9c1ea6b, figures at
+192e256); release 1.0 stays buildable.** Later commits change documents and comments only.
 
 Release 1.1 is run r32: a clean clone of 9c1ea6b with an empty build folder ran `make
 signoff SIGNOFF_ARGS=--record` once, which ended `SIGNOFF PASS` (29 checks passed), and then
@@ -22,9 +22,8 @@ signoff SIGNOFF_ARGS=--record` once, which ended `SIGNOFF PASS` (29 checks passe
 `runs/r32_signoff.txt`). Every project check that `make signoff` runs
 after it passed, each beside its bad input (top layer, density, clock report, utilization,
 coefficient latency, four-state reset, scan shift, floorplan and views). The `--record` run's figures are
-committed as `runs/signoff.csv` in the commit that adds `runs/r32_signoff.txt`, whose
-design and flow files are those of 9c1ea6b. To rebuild release 1.1, check out that
-commit and run `make signoff` from an empty build folder (at 9c1ea6b itself, a plain
+committed as `runs/signoff.csv` in 192e256, whose design and flow files are those of
+9c1ea6b. To rebuild release 1.1, check out 192e256 and run `make signoff` from an empty build folder (at 9c1ea6b itself, a plain
 `make signoff` fails only `record`, since the figures committed there are the earlier
 build r28's; `SIGNOFF_ARGS=--record` rebuilds it there).
 
