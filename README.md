@@ -199,8 +199,11 @@ Open in release 1.1, and known limits:
   1.478 ns of port skew in shift mode). The tree step itself could keep the feed out of
   the tree and hang it on the root afterwards, as it does for the SRAM clock pins; that
   was not tried. The feed on the root adds 38 hold buffers in the ECO for the shift
-  mode's paths from the port domains, and hold at the fast corner is +0.028 ns (r32),
-  against +0.050 ns in r28.
+  mode's paths from the port domains.
+* Hold at the fast corner is +0.028 ns in both modes (r32), against +0.050 ns in r28:
+  lane 3's write data into its sample bank (`wdata_q[23]` to `A_DIN[23]`), whose clock
+  pin leads the flop mean by 0.053 ns at fast and 0.108 ns at slow, the least of the
+  eight (`runs/release_timing.txt`, `runs/release_clock.txt`).
 * VSS's static IR drop is 1.62% (19.5 mV, within 3%) against 0.45% in r28, at the cells
   in the corner between banks S0 and C1 (r30 and r32); VDD's is 0.36%. Why that corner
   drops more in the larger core was not traced.
@@ -247,7 +250,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs (.ci/run on a clean clone of 1fba6bc: 1,815 s on 15 cores beside two flow runs; d2f0d9d: 1,375 s; release 1.0's dd219d6: 901 s)
+make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of afe8854: 945 s on 15 cores, nothing else running; 1fba6bc: 1,815 s beside two flow runs; release 1.0's dd219d6: 901 s)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
