@@ -195,6 +195,7 @@ module asrc_core
   logic                               overrun;
   logic [PORTS-1:0]                   dropped;
   logic                               clearing;
+  logic                               computing;
   logic                               lane_clock_enable;
   logic                               coef_clock_enable;
   logic                               tap_valid;
@@ -252,6 +253,7 @@ module asrc_core
     .overrun           (overrun),
     .dropped           (dropped),
     .clearing          (clearing),
+    .computing         (computing),
     .lane_clock_enable (lane_clock_enable),
     .coef_clock_enable (coef_clock_enable),
     .tap_valid         (tap_valid),
@@ -334,6 +336,8 @@ module asrc_core
   // Output buffer and house port
   logic                                                  ready_toggle;
   logic                                                  ready_half;
+  logic                                                  played;
+  logic                                                  played_half;
   logic [1:0][PORTS-1:0][CHANNELS-1:0][SAMPLE_BITS-1:0]  out_words;
 
   asrc_outbuf u_outbuf (
@@ -344,6 +348,9 @@ module asrc_core
     .write_port   (out_port),
     .write_words  (lane_result),
     .frame_done   (frame_done),
+    .house_event  (pd_event[HOUSE]),
+    .played       (played),
+    .played_half  (played_half),
     .write_half   (),
     .words        (out_words),
     .ready_toggle (ready_toggle),
@@ -357,6 +364,8 @@ module asrc_core
     .words        (out_words),
     .ready_toggle (ready_toggle),
     .ready_half   (ready_half),
+    .playing      (played),
+    .half         (played_half),
     .sdata        (out_sdata)
   );
 
@@ -425,6 +434,7 @@ module asrc_core
     .ctx_track      (ctx_track),
     .mute_sync      (mute_sync),
     .clearing       (clearing),
+    .computing      (computing),
     .overrun        (overrun),
     .dropped        (dropped),
     .timebase       (timebase),

@@ -4,7 +4,7 @@
 // here before use. Plain registers change in the following cycle, context writes wait for
 // the loop to take them between events, and COEF_HI accesses go to the engine while RUN is
 // 0 and are refused otherwise. Reads answer a fixed three cycles after the request, or at
-// the engine's acknowledge for a COEF_HI fetch.
+// the engine's acknowledge for a COEF_HI fetch, which comes within 12 cycles.
 module asrc_regs
   import asrc_pkg::*;
 (
@@ -49,6 +49,7 @@ module asrc_regs
   input  logic [CONTEXTS-1:0]            ctx_track,
   input  logic                           mute_sync,
   input  logic                           clearing,
+  input  logic                           computing,
   input  logic                           overrun,
   input  logic [PORTS-1:0]               dropped,
   input  logic [31:0]                    timebase,
@@ -138,10 +139,11 @@ module asrc_regs
   logic coef_refused;
 
   assign write_context    = write_go && write_addr >= ADDR_CONTEXT && write_addr[3:0] <= 4'd11;
-  // The banks belong to the engine while it runs or is held in reset
+  // The banks belong to the engine while it runs, is held in reset or still computes a frame
+  // taken with RUN at 1, and an access waits for no other.
   logic coef_busy;
 
-  assign coef_busy        = run || engine_reset;
+  assign coef_busy        = run || engine_reset || computing || coef_req;
   assign coef_write_start = write_go && write_addr == ADDR_COEF_HI && !coef_busy;
   assign coef_read_start  = read_go && read_addr == ADDR_COEF_HI && !coef_busy;
   assign coef_refused     = coef_busy && ((write_go && write_addr == ADDR_COEF_HI) ||
@@ -239,10 +241,9 @@ module asrc_regs
   end
 
   // Coefficient access
-  // coef_req stays high until coef_ack, and COEF_ADDR steps after each completed access.
+  // coef_req stays high until coef_ack, with the written word held beside it, and COEF_ADDR
+  // steps after each completed access.
   logic [31:0] coef_lo;
-
-  assign coef_wdata = {write_word, coef_lo};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,7 +251,11 @@ module asrc_regs
       coef_write <= 1'b0;
       coef_addr  <= '0;
       coef_lo    <= '0;
+      coef_wdata <= '0;
     end else begin
+      if (coef_write_start) begin
+        coef_wdata <= {write_word, coef_lo};
+      end
       if (write_go && write_addr == ADDR_COEF_ADDR) begin
         coef_addr <= write_word[COEF_INDEX_BITS-1:0];
       end

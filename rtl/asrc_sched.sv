@@ -5,7 +5,7 @@
 // cycle, ports 0 to 3 back to back, 128 taps each. A tap goes to the interpolator first and
 // to the lanes' sample banks three cycles later. Received frames, half-band results and bank
 // clears are written in cycles without a sample read, and SPI coefficient accesses are served
-// while no frame is in progress.
+// in any cycle that issues no kernel tap, since half-band taps leave the coefficient banks free.
 module asrc_sched
   import asrc_pkg::*;
 (
@@ -42,6 +42,7 @@ module asrc_sched
   output logic                                             overrun,
   output logic [PORTS-1:0]                                 dropped,
   output logic                                             clearing,
+  output logic                                             computing,
 
   // Datapath clock enables
   output logic                                             lane_clock_enable,
@@ -199,6 +200,10 @@ module asrc_sched
       overrun <= frame_start && state != IDLE;
     end
   end
+
+  // A frame taken with RUN at 1 issues kernel taps until it is done, which the registers
+  // refuse coefficient access for.
+  assign computing = state != IDLE && mac;
 
   // The factors follow the chip reset alone. The engine reset clears every bank and leaves
   // the regions fresh, so the factors it finds are no change that would hold the outputs.
@@ -707,13 +712,62 @@ module asrc_sched
   logic [PORTS-1:0] taken;
   logic [PORTS-1:0] port_clear_pending;
 
+  // Zero frames of a receiver reset
+  // From the set of RX_RESET[p] to the first frame taken after its release, every count of the
+  // port is written once, with its frame or with zero. A count is closed when its frame can no
+  // longer come: at once while the bit is set, which holds the receiver's frames, and at the
+  // next word clock event after the release, since a frame arrives at edge 120 of its own
+  // count. zero_count is the oldest closed count still owed a write. At the set it is the
+  // current count, unless that count's frame has been taken already.
+  logic [PORTS-1:0]                  reset_seen;
+  logic [PORTS-1:0]                  zeroing;
+  logic [PORTS-1:0][COUNT_BITS-1:0]  zero_count;
+  logic [PORTS-1:0][COUNT_BITS-1:0]  last_count;
+  logic [PORTS-1:0][COUNT_BITS-1:0]  closed;
+  logic [PORTS-1:0][COUNT_BITS-1:0]  owed;
+  logic [PORTS-1:0]                  reset_set;
+  logic [PORTS-1:0]                  zero_due;
+  logic [PORTS-1:0]                  zero_skip;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      reset_set[p] = rx_reset[p] && !reset_seen[p];
+      closed[p]    = rx_reset[p] ? pd_count[p] : pd_count[p] - COUNT_BITS'(1);
+      owed[p]      = closed[p] - zero_count[p];
+      zero_due[p]  = zeroing[p] && !reset_set[p] && !owed[p][COUNT_BITS-1];
+      zero_skip[p] = zero_due[p] && (clearing || discard[p]);
       frame_in[p]  = rx_valid[p] && !discard[p];
-      zero_in[p]   = !rx_valid[p] && pd_event[p] && rx_reset[p] && !clearing && !discard[p];
       slot_full[p] = slot_valid[p] && !grant[p];
-      lost[p]      = (frame_in[p] && (clearing || slot_full[p])) || (zero_in[p] && slot_full[p]);
-      taken[p]     = (frame_in[p] || zero_in[p]) && !lost[p];
+      zero_in[p]   = zero_due[p] && !rx_valid[p] && !clearing && !discard[p] && !slot_full[p];
+      lost[p]      = frame_in[p] && (clearing || slot_full[p]);
+      taken[p]     = (frame_in[p] && !lost[p]) || zero_in[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= '0;
+      zeroing    <= '0;
+      zero_count <= '0;
+      last_count <= '0;
+    end else begin
+      reset_seen <= rx_reset;
+      for (int p = 0; p < PORTS; p++) begin
+        if (taken[p]) begin
+          last_count[p] <= zero_in[p] ? zero_count[p] : pd_count[p];
+        end
+        if (reset_set[p]) begin
+          zeroing[p]    <= 1'b1;
+          zero_count[p] <= (frame_in[p] && !lost[p]) || last_count[p] == pd_count[p]
+                           ? pd_count[p] + COUNT_BITS'(1) : pd_count[p];
+        end else if (zero_in[p]) begin
+          zero_count[p] <= zero_count[p] + COUNT_BITS'(1);
+        end else if (zero_skip[p]) begin
+          zero_count[p] <= closed[p] + COUNT_BITS'(1);
+        end else if (frame_in[p] && !lost[p] && !rx_reset[p]) begin
+          zeroing[p] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -744,7 +798,7 @@ module asrc_sched
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (taken[p]) begin
-        slot_count[p] <= pd_count[p];
+        slot_count[p] <= zero_in[p] ? zero_count[p] : pd_count[p];
         slot_zero[p]  <= zero_in[p];
       end
     end
@@ -1003,15 +1057,18 @@ module asrc_sched
   assign frame_done = done_pulse;
 
   // Coefficient access
-  // A request is latched and served between frames. The request line is ignored in the
-  // acknowledge cycle, so a level held until coef_ack is not taken twice.
+  // A request is latched and started in the first cycle that issues no kernel tap, so that its
+  // bank read or write never meets a tap's. With RUN at 0 every kernel is skipped in one cycle a
+  // port, so a request waits at most four cycles, and the acknowledge comes ACCESS_STAGES
+  // cycles after the start. The request line is ignored in the acknowledge cycle, so a level
+  // held until coef_ack is not taken twice.
   logic                          access_pending;
   logic                          access_start;
   logic                          pending_write;
   logic [COEF_INDEX_BITS-1:0]    pending_entry;
   logic [ACCESS_STAGES:1]        access_pipe;
 
-  assign access_start = access_pending && state == IDLE && !frame_start && !access_busy;
+  assign access_start = access_pending && state != TAPS_OUT && !access_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1049,9 +1106,9 @@ module asrc_sched
   assign coef_rdata   = access_rdata;
 
   // Datapath clock enables
-  // The interpolator clock stops right after the bank select register takes an access's
-  // word, so coef_rdata holds until the next access or frame. Half-band passes run whatever
-  // RUN is, so they keep it on themselves.
+  // The interpolator clock runs from an access's start until the bank select register takes
+  // its word, which the registers copy at coef_ack. Half-band passes run whatever RUN is, so
+  // they keep it on themselves.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_clock_enable <= 1'b0;

@@ -5,7 +5,8 @@
 // each frame start the buffer half is swapped only when a new half index has arrived from
 // the engine (toggle with held data), otherwise the current half is played again. After a
 // reset the outputs stay low until the first index arrives, because the half that played
-// before the reset may be the one the engine is writing now.
+// before the reset may be the one the engine is writing now. The half being played goes back
+// to MCLK, where the buffer writes a result only into a half that is not played.
 module asrc_tx
   import asrc_pkg::*;
 (
@@ -15,6 +16,8 @@ module asrc_tx
   input  logic [1:0][PORTS-1:0][CHANNELS-1:0][SAMPLE_BITS-1:0]  words,
   input  logic                                                  ready_toggle,
   input  logic                                                  ready_half,
+  output logic                                                  playing,
+  output logic                                                  half,
   output logic [PORTS-1:0]                                      sdata
 );
 
@@ -35,9 +38,7 @@ module asrc_tx
   logic       lrclk_qq;
   logic       framed;
   logic [6:0] edge_index;
-  logic       half;
   logic       toggle_seen;
-  logic       playing;
   logic       start;
   logic       swap;
   logic       framed_now;

@@ -125,6 +125,12 @@ from = ["u_core.u_rx*.frame_toggle", "u_core.u_outbuf.ready_toggle", "u_core.u_s
 reason = "each handshake toggle crosses through a two-flop synchronizer in the receiving domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tx.playing", "u_core.u_tx.half"]
+to = ["u_core.u_outbuf.u_played_sync.meta", "u_core.u_outbuf.u_played_half_sync.meta"]
+reason = "the half that the transmitter plays changes only at a house frame start and crosses to MCLK through two-flop synchronizers"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_rx*.frame_data"]
 to = ["u_core.gen_lane[*].u_lane.wdata_q"]
@@ -146,7 +152,7 @@ reason = "a command's address and data are held in the shifter while the write o
 scheme = "other"
 from = ["u_core.u_spi.read_word"]
 to = ["u_core.u_spi.miso"]
-reason = "MCLK fills the read word within 400 ns of the read request, while the dummy byte is shifted, and the word then holds until MISO has sent it"
+reason = "MCLK fills the read word at most 17 cycles (148 ns) after the read request, also for a COEF_HI fetch while half-band passes run, well inside the 400 ns dummy byte, and the word then holds until MISO has sent it; the bench asserts the bound on every read"
 
 [[crossing]]
 scheme = "reset"
