@@ -75,7 +75,7 @@ set_false_path -hold -from [get_ports {in0_lrclk in1_lrclk in2_lrclk in3_lrclk h
 
 # Crossings
 # Held data with a toggle and the control resets, bounded by one MCLK period.
-foreach clock {in0_bclk in1_bclk in2_bclk in3_bclk spi_sck} {
+foreach clock {in0_bclk in1_bclk in2_bclk in3_bclk house_bclk spi_sck} {
     set_max_delay 8.680 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks mclk]
     set_false_path -hold -from [get_clocks $clock] -to [get_clocks mclk]
 }

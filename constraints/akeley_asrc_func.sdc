@@ -96,10 +96,11 @@ set_false_path -hold -from [get_ports {in0_lrclk in1_lrclk in2_lrclk in3_lrclk h
 
 # Crossings
 # Receiver frames, the output buffer half and the SPI requests cross as held
-# data with a toggle through a two-flop synchronizer, and the control resets
-# reach each domain's reset synchronizer. Every such path is bounded by one
+# data with a toggle through a two-flop synchronizer, the half that the
+# transmitter plays returns through two more, and the control resets reach
+# each domain's reset synchronizer. Every such path is bounded by one
 # MCLK period, well inside the two destination cycles that the toggle takes.
-foreach clock {in0_bclk in1_bclk in2_bclk in3_bclk spi_sck} {
+foreach clock {in0_bclk in1_bclk in2_bclk in3_bclk house_bclk spi_sck} {
     set_max_delay 8.680 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks mclk]
     set_false_path -hold -from [get_clocks $clock] -to [get_clocks mclk]
 }

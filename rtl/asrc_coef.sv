@@ -6,7 +6,7 @@
 // by the fraction and added, and the sum is rounded to 24 bits and broadcast to the lanes.
 // Half-band taps bypass the banks, and their fixed coefficient enters the broadcast register
 // in the cycle an interpolated one would. SPI reads and writes of whole entries use the same
-// address path while the engine is idle.
+// address path in cycles without a kernel tap.
 module asrc_coef
   import asrc_pkg::*;
 (

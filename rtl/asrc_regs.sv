@@ -4,7 +4,7 @@
 // here before use. Plain registers change in the following cycle, context writes wait for
 // the loop to take them between events, and COEF_HI accesses go to the engine while RUN is
 // 0 and are refused otherwise. Reads answer a fixed three cycles after the request, or at
-// the engine's acknowledge for a COEF_HI fetch, which comes within 12 cycles.
+// the engine's acknowledge for a COEF_HI fetch, at most 11 cycles after the request.
 module asrc_regs
   import asrc_pkg::*;
 (
