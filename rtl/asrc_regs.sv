@@ -140,10 +140,10 @@ module asrc_regs
 
   assign write_context    = write_go && write_addr >= ADDR_CONTEXT && write_addr[3:0] <= 4'd11;
   // The banks belong to the engine while it runs, is held in reset or still computes a frame
-  // taken with RUN at 1, and an access waits for no other.
+  // taken with RUN at 1
   logic coef_busy;
 
-  assign coef_busy        = run || engine_reset || computing || coef_req;
+  assign coef_busy        = run || engine_reset || computing;
   assign coef_write_start = write_go && write_addr == ADDR_COEF_HI && !coef_busy;
   assign coef_read_start  = read_go && read_addr == ADDR_COEF_HI && !coef_busy;
   assign coef_refused     = coef_busy && ((write_go && write_addr == ADDR_COEF_HI) ||
@@ -241,9 +241,11 @@ module asrc_regs
   end
 
   // Coefficient access
-  // coef_req stays high until coef_ack, with the written word held beside it, and COEF_ADDR
-  // steps after each completed access.
+  // coef_req stays high until coef_ack, and COEF_ADDR steps after each completed access. The
+  // access is done within 11 cycles, long before the next SPI write can change the data.
   logic [31:0] coef_lo;
+
+  assign coef_wdata = {write_word, coef_lo};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,11 +253,7 @@ module asrc_regs
       coef_write <= 1'b0;
       coef_addr  <= '0;
       coef_lo    <= '0;
-      coef_wdata <= '0;
     end else begin
-      if (coef_write_start) begin
-        coef_wdata <= {write_word, coef_lo};
-      end
       if (write_go && write_addr == ADDR_COEF_ADDR) begin
         coef_addr <= write_word[COEF_INDEX_BITS-1:0];
       end
