@@ -80,8 +80,8 @@
       "+test=workload +preload",
       "+test=bwswitch +preload",
       "+test=ratemix +vectors=ratemix,ratemix_house192,ratemix_house96,decimate_house96,decimate_house48,reclass_shrink +preload",
-      "+test=workload_dec +vectors=workload_dec96,workload_dec44 +preload",
-      "+test=r6 +vectors=mute,rxreset,decimated_wrap,reclass,r6,context_ahead +preload",
+      "+test=workload_dec +vectors=workload_dec96,workload_dec44,late_result +preload",
+      "+test=r6 +vectors=mute,rxreset,rxreset_mid,rxreset_dec96,decimated_wrap,reclass,r6,context_ahead,coef_passes +preload",
       "+test=registers",
       "+test=resets +box_filter",
       "+test=sweep_receiver +box_filter",

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import copy
 import sys
 
 import numpy as np
@@ -54,6 +55,34 @@ def context_address(context, field):
     return ADDR_CONTEXT + 16 * context + field
 
 
+# Counts of a port owed a zero frame, from the set of RX_RESET to the first frame taken
+# after its release. A count closes at once while the bit is set, and after the release at
+# the next event, by which time its frame has come or never will. A closed count whose
+# frame was not taken gets a zero frame.
+class ZeroFrames:
+    def __init__(self):
+        self.active = False
+        self.next = 0
+        self.last = 0
+
+    def set(self, count):
+        self.active = True
+        self.next = (count + 1) & mask(16) if self.last == count else count
+        return self.close(count)
+
+    def close(self, closed):
+        owed = []
+        while self.active and (closed - self.next) & mask(16) < 1 << 15:
+            owed.append(self.next)
+            self.next = (self.next + 1) & mask(16)
+        return owed
+
+    def taken(self, count, frame, held):
+        self.last = count
+        if frame and not held:
+            self.active = False
+
+
 class Control:
     def __init__(self, value=CONTROL_RESET):
         self.value = value
@@ -94,9 +123,11 @@ class Chip:
         self.clears = []
         self.refills = []
         self.count_start = dict(vector.counts)
-        self.arrival_stamps = {port: [arrival.timestamp for arrival in arrivals]
-                               for port, arrivals in self.clocks.arrivals.items()}
-        self.reset_changes = {port: [] for port in range(PORTS)}
+        self.reset_changes, reset_stamps = self.receiver_resets()
+        self.zero_frames = [ZeroFrames() for _ in range(PORTS)]
+        self.input_log = {port: [] for port in range(PORTS)}
+        self.port_timeline(reset_stamps)
+        self.now = (-1, 0)
         self.recent_reads = {port: [] for port in range(PORTS)}
         self.recent_writes = {port: [] for port in range(PORTS)}
 
@@ -305,9 +336,40 @@ class Chip:
         items.sort(key=lambda item: (item[0], item[1]))
         return items
 
+    # RX_RESET changes of every CONTROL write, as (time, value) and (stamp, value) a port
+    def receiver_resets(self):
+        changes = {port: [] for port in range(PORTS)}
+        stamps = {port: [] for port in range(PORTS)}
+        value = CONTROL_RESET
+        for access in sorted(self.vector.spi, key=lambda access: access.time):
+            if not access.write or access.addr != ADDR_CONTROL:
+                continue
+            stamp = self.clocks.write_stamp(access)
+            for port in range(PORTS):
+                bit = (access.data >> (2 + port)) & 1
+                if bit != (value >> (2 + port)) & 1:
+                    changes[port].append((self.clocks.time_of(stamp), bit))
+                    stamps[port].append((stamp, bit))
+            value = access.data
+        return changes, stamps
+
+    # Events, arrivals and receiver resets of each port in timeline order, to look ahead
+    def port_timeline(self, reset_stamps):
+        self.port_items = {}
+        self.port_keys = {}
+        for port in range(PORTS):
+            items = [((event.timestamp, port), "event", event) for event in self.clocks.events[port]]
+            items += [((arrival.timestamp, ORDER_ARRIVAL), "arrival", arrival)
+                      for arrival in self.clocks.arrivals[port]]
+            items += [((stamp, ORDER_WRITE), "reset", value) for stamp, value in reset_stamps[port]]
+            items.sort(key=lambda item: item[0])
+            self.port_keys[port] = [key for key, _, _ in items]
+            self.port_items[port] = [(kind, payload) for _, kind, payload in items]
+
     def run(self):
         self.check_start()
-        for stamp, _, kind, payload in self.schedule():
+        for stamp, order, kind, payload in self.schedule():
+            self.now = (stamp, order)
             before = self.track_bits()
             getattr(self, "do_" + kind)(stamp, payload)
             changed = before ^ self.track_bits()
@@ -330,25 +392,36 @@ class Chip:
         self.loop.event(source, stamp, self.counts[source])
         if source == HOUSE:
             self.house_event(stamp, event.frame)
-        elif (self.control.rx_reset >> source) & 1:
-            self.port_input(stamp, source, self.counts[source], [0] * engine.CHANNELS)
+            return
+        held = (self.control.rx_reset >> source) & 1
+        count = self.counts[source]
+        self.write_zeros(stamp, source, self.zero_frames[source].close(count if held else count - 1))
 
     def do_arrival(self, stamp, arrival):
         port = arrival.port
         if not self.clocks.receiver_running(port, arrival.frame, self.reset_changes[port]):
             return
         samples = self.vector.inputs.get((port, arrival.frame), [0] * engine.CHANNELS)
-        self.port_input(stamp, port, self.counts[port], samples)
+        if self.port_input(stamp, port, self.counts[port], samples):
+            self.zero_frames[port].taken(self.counts[port], True, (self.control.rx_reset >> port) & 1)
+
+    def write_zeros(self, stamp, port, counts):
+        for count in counts:
+            if self.port_input(stamp, port, count, [0] * engine.CHANNELS):
+                self.zero_frames[port].taken(count, False, (self.control.rx_reset >> port) & 1)
 
     # Frames of a port being cleared are dropped, those of a decimated port wait for the
     # snapshot of the next house event
     def port_input(self, stamp, port, count, samples):
+        log = self.input_log[port]
+        log[:] = [item for item in log if stamp - item[0] <= clocking.ENGINE_SPAN] + [(stamp, count, list(samples))]
         if self.clearing[port] is not None:
-            return
+            return False
         if self.paths[port].f == 0:
             self.write_frame(stamp, port, count, samples)
         else:
             self.pending[port].append((stamp, count, list(samples)))
+        return True
 
     def write_frame(self, stamp, port, count, samples):
         index = count % engine.RING
@@ -367,6 +440,7 @@ class Chip:
         sources = self.write_sources(access.addr, access.data)
         self.check_quiet(f"SPI write {access.addr:02x} at {access.time}", sources,
                          *self.clocks.write_guard(stamp))
+        set_ports = []
         if access.addr == ADDR_CONTROL:
             changed = (access.data ^ self.control.value) >> 2 & 0xF
             time = self.clocks.time_of(stamp)
@@ -374,8 +448,11 @@ class Chip:
                 if (changed >> port) & 1:
                     if not self.clocks.receiver_safe(port, time):
                         self.conflicts.append(f"RX_RESET[{port}] changes at {time} near a frame edge")
-                    self.reset_changes[port].append((time, (access.data >> (2 + port)) & 1))
+                    if (access.data >> (2 + port)) & 1:
+                        set_ports.append(port)
         self.register_write(access.addr, access.data)
+        for port in set_ports:
+            self.write_zeros(stamp, port, self.zero_frames[port].set(self.counts[port]))
 
     def do_pin(self, stamp, pin):
         if pin.name != "mute":
@@ -516,21 +593,33 @@ class Chip:
         return (bound, active, tuple(words)), words
 
     def port_inputs(self, port, first, last):
-        # Frames of a port with stamps in [first, last], as far as the timeline can tell
-        clocks = self.clocks
-        found = []
-        stamps = self.arrival_stamps[port]
-        for position in range(bisect.bisect_left(stamps, first), bisect.bisect_right(stamps, last)):
-            arrival = clocks.arrivals[port][position]
-            if not clocks.receiver_running(port, arrival.frame, self.reset_changes[port]):
-                continue
-            events = clocks.event_stamps[port]
-            frame = clocks.events[port][bisect.bisect_right(events, arrival.timestamp) - 1].frame
-            samples = self.vector.inputs.get((port, arrival.frame), [0] * engine.CHANNELS)
-            found.append((arrival.timestamp, self.count_of(port, frame), list(samples)))
-        if (self.control.rx_reset >> port) & 1:
-            for event in clocks.events_between(port, first, last):
-                found.append((event.timestamp, self.count_of(port, event.frame), [0] * engine.CHANNELS))
+        # Frames and zero frames of a port with stamps in [first, last]: those given to the
+        # port already, then those that the timeline still holds
+        found = [item for item in self.input_log[port] if first <= item[0] <= last]
+        zeros = copy.copy(self.zero_frames[port])
+        count = self.counts[port]
+        held = (self.control.rx_reset >> port) & 1
+        keys = self.port_keys[port]
+        for position in range(bisect.bisect_right(keys, self.now), len(keys)):
+            stamp = keys[position][0]
+            if stamp > last:
+                break
+            kind, payload = self.port_items[port][position]
+            writes = []
+            if kind == "event":
+                count = self.count_of(port, payload.frame)
+                writes = [(owed, None) for owed in zeros.close(count if held else count - 1)]
+            elif kind == "arrival":
+                if self.clocks.receiver_running(port, payload.frame, self.reset_changes[port]):
+                    writes = [(count, self.vector.inputs.get((port, payload.frame), [0] * engine.CHANNELS))]
+            else:
+                held = payload
+                if held:
+                    writes = [(owed, None) for owed in zeros.set(count)]
+            for written, samples in writes:
+                zeros.taken(written, samples is not None, held)
+                if stamp >= first:
+                    found.append((stamp, written, list(samples or [0] * engine.CHANNELS)))
         return sorted(found, key=lambda item: item[0])
 
 

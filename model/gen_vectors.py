@@ -603,6 +603,65 @@ def rxreset():
     return scenario
 
 
+def reset_in_frame(scenario, port, frame, control):
+    # CONTROL write whose RX_RESET change takes effect after the port's LRCLK rise and before
+    # edge 120 of the frame
+    timing = scenario.port_timing(port)
+    clocks = scenario.timing()
+    access = scenario.write(ADDR_CONTROL, control, earliest=timing.edge(frame, 0))
+    effective = clocks.time_of(clocks.write_stamp(access))
+    if not timing.edge(frame, 0) < effective < timing.edge(frame, clocking.LAST_DATA_EDGE):
+        raise RuntimeError(f"{scenario.name}: RX_RESET[{port}] changes at {effective}, outside edges 0 to "
+                           f"{clocking.LAST_DATA_EDGE} of frame {frame}")
+    return effective
+
+
+def rxreset_mid():
+    # Port 0's ring has wrapped, so the slot of the frame that the reset drops holds the
+    # sample 256 frames older unless a zero frame is written there
+    scenario = Scenario("rxreset_mid", "receiver reset of port 0 set and cleared in the middle of frames, "
+                        "after its ring has wrapped")
+    start = 80_000_000
+    rates = [192000] * 5
+    start_ports(scenario, rates, start, periods=NEAR_192K)
+    locked_setup(scenario, range(5), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN, run=True)
+    check_setup_time(scenario, start)
+
+    running = ALL_CONTEXTS | RUN
+    frame = 260
+    reset_in_frame(scenario, 0, frame, running | rx_reset_bit(0))
+    release = reset_in_frame(scenario, 0, frame + 3, running)
+    last = last_frame_after(scenario, release, 130)
+    tone_inputs(scenario, rates, last, 1800)
+    scenario.finish(last)
+    return scenario
+
+
+def rxreset_dec96():
+    # Port 1 is decimated by 2, so a frame that the reset drops without a zero frame would
+    # leave a hole in S2's region, and the older samples would be read one slot off
+    scenario = Scenario("rxreset_dec96", "receiver reset of port 1, decimated by 2 into a 96 kHz house, "
+                        "set and cleared in the middle of frames")
+    start = 80_000_000
+    rates = [96000, 192000, 96000, 96000]
+    start_ports(scenario, rates + [96000], start)
+    locked_setup(scenario, range(5), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN, run=True)
+    check_setup_time(scenario, start)
+
+    running = ALL_CONTEXTS | RUN
+    house = scenario.port_timing(HOUSE)
+    ready = house.lrclk_rise(1) + refill_time(scenario, 192000, 1)
+    frame = len(frames_until(scenario.port_timing(1), ready)) + 8
+    reset_in_frame(scenario, 1, frame, running | rx_reset_bit(1))
+    release = reset_in_frame(scenario, 1, frame + 3, running)
+    last = last_frame_after(scenario, release, 80)
+    tone_inputs(scenario, rates, last, 1900)
+    scenario.finish(last)
+    return scenario
+
+
 def next_event_or_tick(clocks, stamp, sources):
     # First event of the given sources, or tick, at or after stamp
     following = [event.timestamp for source in sources for event in clocks.events[source]
@@ -985,6 +1044,158 @@ def reclass_shrink():
     raise RuntimeError("reclass_shrink: no house start gives a cap clear of the snapshots")
 
 
+# Results that reach the transmitter after the frame start
+
+def late_result():
+    # The house runs at 192 kHz with the 96 kHz class, as after a house rate change before
+    # software rewrites RATE_CLASS, so port 0 is decimated by 2 at the house rate. Once its
+    # ring is refilled, an engine frame with an S2 pass ends just after the next house frame
+    # starts and plays one frame late, and the result after it is not played. The frames are
+    # compared whole against the model's results, which may trail by up to two frames.
+    scenario = Scenario("late_result", "house at 192 kHz + 1,000 ppm with the 96 kHz class and port 0 "
+                        "decimated by 2, so results reach the transmitter after the frame start")
+    start = 80_000_000
+    rates = [192000] * 5
+    periods = [BCLK_PS[192000]] * 4 + [ppm_period(192000, 1000)]
+    start_ports(scenario, rates, start, periods=periods)
+
+    # The house starts 280 cycles later, so that port 0's frames arrive about 130 cycles
+    # before the house events at the refill and drift 0.6 cycles a frame closer. The engine
+    # starts every second frame 7 cycles later, and until the end of the run port 0's S2
+    # passes stay on the other frames, so no house event finds the engine busy.
+    house = scenario.vector.ports[HOUSE]
+    scenario.port(HOUSE, 192000, house.start + 280 * MCLK_PS, house.delay, period=house.period)
+    for index in range(1, 5):
+        scenario.rate_codes[index] = RATE_CODE[96000]
+    locked_setup(scenario, range(5), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN, run=True)
+    check_setup_time(scenario, start)
+
+    house = scenario.port_timing(HOUSE)
+    ready = house.lrclk_rise(1) + refill_time(scenario, 192000, 0)
+    last = last_frame_after(scenario, ready, 70)
+    scenario.read(asrc_model.ADDR_OVERRUN_COUNT, earliest=house.lrclk_rise(last - 3))
+    scenario.read(asrc_model.ADDR_DROP_COUNT)
+    scenario.vector.whole_lag = 2
+    tone_inputs(scenario, rates, last, 1700)
+    scenario.finish(last)
+    return scenario
+
+
+# Coefficient access beside the half-band passes
+
+# In the RTL the passes of four ports decimated by 4 take 362 cycles from the frame start,
+# which comes about 30 cycles after the house event, and an access waits only in the four
+# kernel cycles after them. The COEF_HI writes, and then the reads, are placed one a house
+# frame at these offsets from the event, the last ones in the kernel cycles, with the other
+# accesses at the shortest spacing between them.
+PASS_ENTRY = 1000
+PASS_ENTRIES = 16
+PASS_WRITE_OFFSETS = [35, 95, 215, 374]
+PASS_READ_OFFSETS = [30, 110, 190, 270, 369, 371]
+
+
+def spi_start(clocks, write, addr, target):
+    # Start of a transfer whose write takes effect, or whose read is requested, at target
+    def stamp(time):
+        access = vecfile.SpiAccess(time, write, addr)
+        return clocks.write_stamp(access) if write else clocks.read_window(access)[0]
+
+    probe = vecfile.SpiAccess(0, write, addr)
+    edge = clocks.spi_last_rise(probe) if write else clocks.spi_request_rise(probe)
+    time = round_up(clocks.time_of(target - (clocking.SPI_WRITE_LATENCY if write else 0) - 2) - edge)
+    while stamp(time) < target:
+        time += 1000
+    if stamp(time) != target:
+        raise RuntimeError(f"no start for the access of {addr:02x} at {target}")
+    return time
+
+
+def pass_accesses(scenario, transfers, offsets, first_frame):
+    # A transfer marked as aligned goes at the next offset after the first house event from
+    # first_frame on that leaves it room, and the others follow at the shortest spacing
+    clocks = scenario.timing()
+    offsets = iter(offsets)
+    for write, addr, data, align in transfers:
+        earliest = 0
+        if align:
+            offset = next(offsets)
+            for event in clocks.events[HOUSE][first_frame - 1:]:
+                earliest = spi_start(clocks, write, addr, event.timestamp + offset)
+                if earliest >= scenario.spi_free:
+                    break
+        if write:
+            scenario.write(addr, data, earliest=earliest)
+        else:
+            scenario.read(addr, earliest=earliest)
+
+
+def coef_passes():
+    # Four ports at 192 kHz decimated by 4 into a 48 kHz house, with RUN 0, so that the
+    # half-band passes run after every house event while entries are written and read back
+    scenario = Scenario("coef_passes", "coefficient writes and reads beside the half-band passes of four "
+                        "ports decimated by 4 into a 48 kHz house, RUN 0")
+    start = 10_000_000
+    rates = [192000] * 4
+    start_ports(scenario, rates + [48000], start)
+
+    # The first house event clears the decimated ports and the second still finds their
+    # rings fresh, so the passes run from the third on. The contexts are written locked
+    # meanwhile.
+    scenario.read(ADDR_ID)
+    scenario.write(ADDR_CONTROL, 0)
+    classes = scenario.rate_classes()
+    if scenario.timing().write_stamp(classes) >= house_event_of(scenario, 1).timestamp:
+        raise RuntimeError(f"{scenario.name}: RATE_CLASS written after the first house event")
+    for index in range(5):
+        scenario.context(index, scenario.preset_period(index), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS)
+
+    # Values apart from the prototype's, the same on every run of the generator
+    h, s = prototype.load_entries()
+    entries = range(PASS_ENTRY, PASS_ENTRY + PASS_ENTRIES)
+    generator = np.random.default_rng(1900)
+    written = {}
+    for entry in entries:
+        while entry not in written:
+            low, high = (int(value) for value in generator.integers(0, 1 << 32, 2))
+            if low != h[entry] & 0xFFFFFFFF and high != s[entry] & 0xFFFFFFFF:
+                written[entry] = (low, high)
+
+    scenario.write(ADDR_COEF_ADDR, PASS_ENTRY)
+    group = -(-PASS_ENTRIES // len(PASS_WRITE_OFFSETS))
+    writes = []
+    for index, entry in enumerate(entries):
+        writes.append((True, ADDR_COEF_LO, written[entry][0], False))
+        writes.append((True, ADDR_COEF_HI, written[entry][1], index % group == 0))
+    pass_accesses(scenario, writes, PASS_WRITE_OFFSETS, 3)
+
+    scenario.write(ADDR_COEF_ADDR, PASS_ENTRY)
+    group = -(-PASS_ENTRIES // len(PASS_READ_OFFSETS))
+    reads = []
+    for index, entry in enumerate(entries):
+        reads.append((False, ADDR_COEF_HI, 0, index % group == 0))
+        reads.append((False, ADDR_COEF_LO, 0, False))
+    pass_accesses(scenario, reads, PASS_READ_OFFSETS, 3)
+    scenario.read(ADDR_COEF_ADDR)
+    scenario.read(ADDR_IRQ_STATUS, mask=0x80)
+
+    # Prototype values back, for the files played after this one
+    scenario.write(ADDR_COEF_ADDR, PASS_ENTRY)
+    for entry in entries:
+        scenario.write(ADDR_COEF_LO, h[entry] & 0xFFFFFFFF)
+        scenario.write(ADDR_COEF_HI, s[entry] & 0xFFFFFFFF)
+
+    last = last_frame_after(scenario, scenario.spi_free, 0)
+    tone_inputs(scenario, rates, last, 1900)
+    scenario.finish(last)
+    reads = [access.data for access in scenario.vector.spi if not access.write and access.addr in
+             (ADDR_COEF_HI, ADDR_COEF_LO)]
+    if reads != [word for entry in entries for word in reversed(written[entry])]:
+        raise RuntimeError(f"{scenario.name}: the model reads back other values than those written")
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
     "bwswitch": bwswitch,
@@ -994,6 +1205,8 @@ SCENARIOS = {
     "r6": r6,
     "mute": mute,
     "rxreset": rxreset,
+    "rxreset_mid": rxreset_mid,
+    "rxreset_dec96": rxreset_dec96,
     "context_ahead": context_ahead,
     "decimate_house96": decimate_house96,
     "decimate_house48": decimate_house48,
@@ -1002,6 +1215,8 @@ SCENARIOS = {
     "decimated_wrap": decimated_wrap,
     "reclass": reclass,
     "reclass_shrink": reclass_shrink,
+    "coef_passes": coef_passes,
+    "late_result": late_result,
 }
 
 

@@ -61,6 +61,7 @@ class Vector:
     outs: dict = field(default_factory=dict)
     end: int = 0
     comments: list = field(default_factory=list)
+    whole_lag: int = None
 
     def add_port(self, index, period, start, delay):
         if period % 4 or start % 2 or delay % 2:
@@ -99,6 +100,8 @@ def write_vector(path, vector, generator="model/gen_vectors.py"):
         lines.append(f"gap {gap.port} {gap.after_frame} {gap.length}")
     for source in sorted(vector.counts):
         lines.append(f"count {source} {vector.counts[source]}")
+    if vector.whole_lag is not None:
+        lines.append(f"compare whole {vector.whole_lag}")
 
     # Timed stimulus and checks in time order
     timed = []
@@ -149,6 +152,10 @@ def read_vector(path):
                 vector.add_gap(*(int(token) for token in tokens[1:4]))
             elif kind == "count":
                 vector.preset_count(int(tokens[1]), int(tokens[2]))
+            elif kind == "compare":
+                if tokens[1] != "whole" or int(tokens[2]) < 0:
+                    raise ValueError(f"unknown comparison {' '.join(tokens[1:])}")
+                vector.whole_lag = int(tokens[2])
             elif kind == "in":
                 samples = [signed24(int(token, 16)) for token in tokens[3:7]]
                 vector.inputs[(int(tokens[1]), int(tokens[2]))] = samples

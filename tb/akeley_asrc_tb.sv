@@ -111,6 +111,15 @@ module akeley_asrc_tb;
 
   bit     finished = 0;
 
+  // The read probe (tb/akeley_asrc_spi_probe.sv, which only tb/run_bench.sh builds) counts
+  // the MCLK cycles from each SPI read request to the load of its read word
+  bit     read_probe = 0;
+  int     read_bound = -1;
+  longint read_count = 0;
+  int     read_worst = -1;
+  longint read_file_count = 0;
+  int     read_file_worst = -1;
+
   task automatic fail(string message, bit always_show = 0);
     if (finished)
       return;
@@ -132,6 +141,8 @@ module akeley_asrc_tb;
     finished = 1;
     if (figure_line != "")
       $display("%s", figure_line);
+    if (read_probe && read_count > 0)
+      $display("FIGURE read_word %0d bound %0d", read_worst, read_bound);
     $display("%s: %0d errors at %0d ns", test_name, errors, $time / NS);
     if (errors == 0)
       $display("BENCH PASS");
@@ -470,6 +481,15 @@ module akeley_asrc_tb;
   string        current_file = "";
   bit           trace = 0;
 
+  // Whole-frame comparison (compare whole <lag>)
+  int           whole_lag = -1;
+  longint       whole_last = -1;
+  bit           whole_seen [longint];
+  int           whole_late [$];
+  int           whole_none = 0;
+  int           whole_repeats = 0;
+  logic [383:0] whole_previous = 0;
+
   // Word-clock count preset
   // The chip has no register for the counts, and the bench must not reach inside the chip,
   // whose netlists have no counter by that name. So MCLK runs at 100 ps for a while, with
@@ -594,6 +614,17 @@ module akeley_asrc_tb;
             count_value[p] = value;
           end
         end
+        "compare": begin
+          string kind;
+          int lag;
+          kind = "";
+          lag = -1;
+          void'($sscanf(line, "compare %s %d", kind, lag));
+          if (kind != "whole" || lag < 0)
+            fail($sformatf("bench: unsupported compare record: %s", line));
+          else
+            whole_lag = lag;
+        end
         "gap": begin
           int p;
           longint after, length;
@@ -678,10 +709,13 @@ module akeley_asrc_tb;
   endtask
 
   task automatic compare_vector_frame(longint frame, logic [383:0] words);
-    bit every_channel;
     if (!vector_out.exists(frame))
       return;
     vector_compared[frame] = 1;
+    if (whole_lag >= 0) begin
+      compare_whole_frame(frame, words);
+      return;
+    end
     if (words !== vector_out[frame]) begin
       for (int i = 0; i < 16; i++)
         if (words[i * 24 +: 24] !== vector_out[frame][i * 24 +: 24])
@@ -689,6 +723,108 @@ module akeley_asrc_tb;
                          words[i * 24 +: 24], vector_out[frame][i * 24 +: 24]));
       return;
     end
+    count_matched_frame(frame, words);
+  endtask
+
+  // Output frame f must carry one whole result of the frames f - lag to f, and never one
+  // older than the result of the frame before. A result that reached the transmitter after
+  // its frame start plays late, and the one after it may then never play.
+  function automatic bit result_has(longint k, logic [383:0] words, int first_word = 0, int count = 16);
+    logic [383:0] result;
+    if (!vector_out.exists(k))
+      return 0;
+    result = vector_out[k];
+    for (int i = first_word; i < first_word + count; i++)
+      if (result[i * 24 +: 24] !== words[i * 24 +: 24])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic compare_whole_frame(longint frame, logic [383:0] words);
+    longint first;
+    longint found;
+    longint latest;
+    first = frame - whole_lag;
+    if (whole_last > first)
+      first = whole_last;
+    found = -1;
+    for (longint k = first; k <= frame && found < 0; k++)
+      if (result_has(k, words))
+        found = k;
+    if (trace)
+      $display("%0d ns: output frame %0d carries the result of frame %0d", $time / NS, frame, found);
+    if (found < 0) begin
+      whole_none++;
+      fail($sformatf("%s: output frame %0d is none of the results of frames %0d to %0d%s", current_file, frame, first,
+                     frame, word_sources(frame, words)));
+      whole_previous = words;
+      return;
+    end
+
+    // The order is kept with the oldest of equal results (zero frames after reset), but
+    // all of them count as played and the lag is counted from the newest
+    latest = found;
+    for (longint k = found; k <= frame; k++)
+      if (result_has(k, words)) begin
+        whole_seen[k] = 1;
+        latest = k;
+      end
+    while (whole_late.size() <= frame - latest)
+      whole_late.push_back(0);
+    whole_late[frame - latest]++;
+    if (words === whole_previous && vector_out.exists(frame - 1) && !result_has(frame - 1, vector_out[frame]))
+      whole_repeats++;
+    whole_previous = words;
+    whole_last = found;
+    count_matched_frame(found, words);
+  endtask
+
+  // Ports whose words come from more than one result, each word with the frame of the
+  // nearest result that has it in that place (-1 for none)
+  function automatic string word_sources(longint frame, logic [383:0] words);
+    string text;
+    text = "";
+    for (int p = 0; p < 4; p++) begin
+      string port_text;
+      bit single;
+      single = 0;
+      for (longint k = frame - whole_lag - 1; k <= frame + whole_lag + 1; k++)
+        if (result_has(k, words, 4 * p, 4))
+          single = 1;
+      if (single)
+        continue;
+      port_text = "";
+      for (int c = 0; c < 4; c++) begin
+        longint source;
+        source = -1;
+        for (int distance = 0; distance <= whole_lag + 1 && source < 0; distance++)
+          if (result_has(frame - distance, words, 4 * p + c, 1))
+            source = frame - distance;
+          else if (result_has(frame + distance, words, 4 * p + c, 1))
+            source = frame + distance;
+        port_text = {port_text, $sformatf(" %06h (%0d)", words[(p * 4 + c) * 24 +: 24], source)};
+      end
+      text = {text, $sformatf(", port %0d%s", p, port_text)};
+    end
+    return text;
+  endfunction
+
+  task automatic report_whole_frames();
+    int skipped;
+    string late;
+    skipped = 0;
+    foreach (vector_out[k])
+      if (k < whole_last && !whole_seen.exists(k))
+        skipped++;
+    late = "";
+    for (int lag = 1; lag < whole_late.size(); lag++)
+      late = {late, $sformatf(", %0d late by %0d", whole_late[lag], lag)};
+    $display("%s: output frames compared whole, %0d on time%s, %0d repeating the frame before, %0d results never played, %0d matching no result",
+             current_file, whole_late.size() > 0 ? whole_late[0] : 0, late, whole_repeats, skipped, whole_none);
+  endtask
+
+  task automatic count_matched_frame(longint frame, logic [383:0] words);
+    bit every_channel;
     every_channel = vector_enable[frame] == 4'hF;
     for (int i = 0; i < 16; i++)
       if (words[i * 24 +: 24] == 0)
@@ -868,9 +1004,18 @@ module akeley_asrc_tb;
     lock_records.delete();
     count_set = '{default: 0};
     full_frames = 0;
+    whole_lag = -1;
+    whole_last = -1;
+    whole_seen.delete();
+    whole_late.delete();
+    whole_none = 0;
+    whole_repeats = 0;
+    whole_previous = 0;
     busy_worst = -1;
     busy_frames = 0;
     busy_overrun = 0;
+    read_file_count = 0;
+    read_file_worst = -1;
     first_release = -1;
     reset_n = 0;
     current_file = name;
@@ -889,6 +1034,11 @@ module akeley_asrc_tb;
       if (!vector_compared.exists(frame))
         fail($sformatf("%s: output frame %0d was not captured before the end", name, frame));
     $display("%s: %0d output frames compared", name, vector_compared.num());
+    if (read_probe)
+      $display("%s: %0d SPI reads, read word loaded at most %0d MCLK cycles after the request", name,
+               read_file_count, read_file_worst);
+    if (whole_lag >= 0)
+      report_whole_frames();
     if (name.len() >= 12 && name.substr(0, 11) == "workload_dec")
       check_decimated_load(name);
   endtask

@@ -124,6 +124,112 @@ class ReceiverResetTest(unittest.TestCase):
         self.assertFalse(ring_follows_count(chip, scenario.vector, 0, range(105, 110)))
 
 
+class WriteLog(asrc_model.Chip):
+    # Counts and samples that port 0 takes into its ring, in order
+    def __init__(self, vector):
+        super().__init__(vector)
+        self.written = []
+
+    def port_input(self, stamp, port, count, samples):
+        taken = super().port_input(stamp, port, count, samples)
+        if taken and port == 0:
+            self.written.append((count, list(samples)))
+        return taken
+
+
+class NoZeros(asrc_model.ZeroFrames):
+    def close(self, closed):
+        return []
+
+
+class EventZeroLog(WriteLog):
+    # Zero frames only at the port's events while RX_RESET is set, so the count of a frame
+    # dropped by the set or missed at the release is never written
+    def __init__(self, vector):
+        super().__init__(vector)
+        self.zero_frames = [NoZeros() for _ in range(4)]
+
+    def do_event(self, stamp, event):
+        super().do_event(stamp, event)
+        if event.source != HOUSE and (self.control.rx_reset >> event.source) & 1:
+            self.port_input(stamp, event.source, self.counts[event.source], [0] * 4)
+
+
+def control_write_at(clocks, stamp, data):
+    access = gen_vectors.vecfile.SpiAccess(0, True, ADDR_CONTROL, data)
+    access.time = clocks.time_of(stamp) - (clocks.spi_last_rise(access) - access.time) - 100_000
+    while clocks.write_stamp(access) < stamp:
+        access.time += 1000
+    return access
+
+
+class MidFrameResetTest(unittest.TestCase):
+    FRAMES = range(16, 30)
+
+    def traffic(self, name):
+        scenario = locked_scenario(name, [192000] * 5)
+        return scenario, scenario.port_timing(0), ALL_CONTEXTS | RUN
+
+    def finish(self, scenario, chip_class=WriteLog, placed=()):
+        # At 192 kHz no time between a frame's hand-over and the next LRCLK rise is clear of
+        # both guard windows, so writes there are placed by hand into the finished run, and
+        # the model must flag them
+        gen_vectors.tone_inputs(scenario, [192000] * 4, 34, 1100)
+        scenario.finish(34)
+        clocks = scenario.timing()
+        scenario.vector.spi += [control_write_at(clocks, stamp, data) for stamp, data in placed]
+        return chip_class(scenario.vector).run()
+
+    def expected(self, vector, zero_counts):
+        return [(count, [0] * 4 if count in zero_counts else vector.inputs[(0, count)]) for count in self.FRAMES]
+
+    def writes(self, chip):
+        return [item for item in chip.written if item[0] in self.FRAMES]
+
+    def test_set_in_frame_writes_zero_at_its_count(self):
+        scenario, port, running = self.traffic("rx_reset_mid")
+        gen_vectors.reset_in_frame(scenario, 0, 20, running | rx_reset_bit(0))
+        gen_vectors.reset_in_frame(scenario, 0, 23, running)
+        chip = self.finish(scenario)
+        self.assertEqual(chip.conflicts, [])
+        self.assertEqual(self.writes(chip), self.expected(scenario.vector, range(20, 24)))
+
+    def test_check_fails_on_zeros_at_events_only(self):
+        scenario, port, running = self.traffic("rx_reset_mid_events")
+        gen_vectors.reset_in_frame(scenario, 0, 20, running | rx_reset_bit(0))
+        gen_vectors.reset_in_frame(scenario, 0, 23, running)
+        chip = self.finish(scenario, EventZeroLog)
+        self.assertNotIn(20, [count for count, _ in chip.written])
+
+    def release_before_lrclk(self, chip_class):
+        # The release comes just before frame 24's LRCLK rise, too late for the receiver
+        scenario, port, running = self.traffic("rx_reset_late_release")
+        clocks = scenario.timing()
+        set_stamp = clocks.timestamp(port.edge(20, 90))
+        release_stamp = clocks.timestamp(port.rising(gen_vectors.clocking.FRAME_EDGES * 24 - 4))
+        chip = self.finish(scenario, chip_class, [(set_stamp, running | rx_reset_bit(0)), (release_stamp, running)])
+        return scenario, chip
+
+    def test_release_before_missed_frame_writes_zero_at_next_event(self):
+        scenario, chip = self.release_before_lrclk(WriteLog)
+        self.assertTrue(any("near a frame edge" in text for text in chip.conflicts), chip.conflicts)
+        self.assertEqual(self.writes(chip), self.expected(scenario.vector, range(20, 25)))
+
+    def test_check_fails_on_missed_frame_left_stale(self):
+        scenario, chip = self.release_before_lrclk(EventZeroLog)
+        self.assertNotIn(24, [count for count, _ in chip.written])
+
+    def test_set_after_hand_over_keeps_taken_frame(self):
+        scenario, port, running = self.traffic("rx_reset_after_hand_over")
+        clocks = scenario.timing()
+        arrival = next(item for item in clocks.arrivals[0] if item.frame == 20)
+        release_stamp = clocks.timestamp(port.edge(23, 90))
+        chip = self.finish(scenario, placed=[(arrival.timestamp + 10, running | rx_reset_bit(0)),
+                                             (release_stamp, running)])
+        self.assertTrue(any("near a frame edge" in text for text in chip.conflicts), chip.conflicts)
+        self.assertEqual(self.writes(chip), self.expected(scenario.vector, range(21, 24)))
+
+
 class StaleTickTest(unittest.TestCase):
     def run_stale(self, stopped, loop=None):
         scenario = locked_scenario("stale", [192000] * 5)
