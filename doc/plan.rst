@@ -79,9 +79,16 @@ result of house event f - 1. At lower house rates the frame is 1,200 (96 kHz), 2
 The engine alone chooses the output buffer half. It writes the half that it did not pass
 last, and when the frame is complete it passes that half's index to ``asrc_tx`` by a
 toggle with held data. The transmitter swaps halves at a house frame start only when a
-new index has arrived, and otherwise replays its current half. A house event that comes
-while the engine is still busy is an overrun. It computes nothing and is counted, and the
-transmitter repeats the last whole frame.
+new index has arrived, and otherwise replays its current half. The engine writes a result
+only while the transmitter is known to play the half passed last, or nothing at all. It
+knows this from the transmitter's half and playing flag, which return to MCLK through
+two-flop synchronizers, or because that index was passed at least 31 cycles before a
+house event, in time for its frame start. When a result is passed too late for a frame
+start, the transmitter replays its current half there, the next result is written nowhere
+and dropped, and the late result plays at the following frame start. The transmitter
+thus only ever plays whole results. A house event that comes while the engine is still
+busy is an overrun. It computes nothing and is counted, and the transmitter repeats the
+last whole frame.
 
 The workload target follows from the schedule. With the contexts written locked over
 SPI, 64 frames at 192 kHz take 38,400 cycles, against a limit of 50,000 from the write
@@ -106,8 +113,18 @@ We address writes by the word clock count rather than by a counter of received f
 because the loop filter's sample count n is loaded from the same count at every start
 (below). The read positions and the write addresses then refer to the same ring in every
 case, including after a receiver reset, when a frame counter would restart from zero
-while the count goes on. While a receiver is held in reset, a zero frame is written at
-each event of its port, so the ring never holds stale samples when the port comes back.
+while the count goes on.
+
+From the set of ``RX_RESET[p]`` to the first frame taken after its release, every count
+of port p is written once, with its frame or with zero. At the set the current count gets
+a zero unless its frame has been taken already. While the bit is 1, the count of each word
+clock event gets one, and after the release a count whose frame has not come by the next
+word clock event gets one, since a frame arrives at edge 120 of its own count. The ring
+therefore holds zeros followed by new samples and never stale ones. A frame that is taken
+but not yet written at the set is written as zeros, because the receiver's reset also
+clears the frame register that the write reads. Zero frames wait in the port's slot like
+received frames but are never dropped or counted in ``DROP_COUNT``, and counts that fall
+in a bank clear get none, since the clear leaves zeros behind.
 
 Writes take any cycle in which the engine does not read the sample banks, which at 4
 lanes is every second cycle. Each port has one slot for a frame that waits, four in all,
@@ -451,13 +468,14 @@ region after the last S1 result is written.
 
 A pass reads its nonzero taps newest first, then the centre tap, one tap per cycle, and
 the interpolator puts the stage's coefficient into its broadcast register in place of an
-interpolated one, so the coefficient path stays 9 stages long. Each lane rounds and
-saturates its result as above and writes it into its own bank, at the next slot of the
-stage's output region, in a cycle in which the engine reads no sample word. The result
-reaches the lane's result register at edge 11 of the pass's last tap, so the engine issues
-its write 8 cycles after that tap, and that cycle issues no tap. The broadcast
-coefficient is zero in every cycle of a pass that issues no tap, which leaves the
-accumulators as they are.
+interpolated one, so the coefficient path stays 9 stages long. Half-band taps leave the
+coefficient banks free, and the engine serves an SPI coefficient access in any cycle that
+issues no kernel tap. Each lane rounds and saturates its result as above and writes it
+into its own bank, at the next slot of the stage's output region, in a cycle in which the
+engine reads no sample word. The result reaches the lane's result register at edge 11 of
+the pass's last tap, so the engine issues its write 8 cycles after that tap, and that cycle
+issues no tap. The broadcast coefficient is zero in every cycle of a pass that issues no
+tap, which leaves the accumulators as they are.
 
 Schedule
 --------
@@ -526,21 +544,28 @@ are not written while it runs, and afterwards every region of the port is ``fres
 change of the house's class restarts every port whose F changes. Outputs of a cleared port
 stay zero until its ring has been written as many times as it has slots (256 at f = 0).
 The engine reset clears all four banks as in release 1.0, which makes every region
-``fresh`` but does not hold the outputs.
+``fresh``, ends a per-port clear or hold and does not hold the outputs.
 
-The engine compares the F it takes at each house event with the one it took at the last.
-That F is 1 after the chip reset and an engine reset leaves it as it is. So the first house
-event after power-up clears every port that ``RATE_CLASS`` decimates, and its outputs stay
-zero until its ring is refilled, while an engine reset clears no port on its own. A cleared
-port takes no frames from the house event at which its clear begins up to the next house
-word clock edge, and drops a frame still waiting at the first of them. These frames are
-not counted in ``DROP_COUNT``. The port runs no pass in that frame. Its clear writes the
-same word of all four banks in one cycle, so it needs 128 free cycles and ends well before
-the next house event, even when four ports are cleared in one 192 kHz house frame, because
-their kernel passes are left out while they refill.
+The engine takes F at every house event, also while it is held in engine reset, and
+compares it with the one it took at the last. F is 1 after the chip reset, so the first
+house event after power-up clears every port that ``RATE_CLASS`` decimates, and its
+outputs stay zero until its ring is refilled. A change made while ``ENGINE_RESET`` is 1
+over at least one house event is taken with no per-port clear and no hold. The bank clear
+after the release leaves every region ``fresh``, and the port's words come from zeros
+followed by new samples. A change over a shorter engine reset, with no house event in it,
+is cleared and held at the first house event after the release.
 
-A receiver reset writes zero frames at its port's events as in release 1.0, which at a
-decimated port are inputs of its first stage like any other.
+A cleared port takes no frames from the house event at which its clear begins until MCLK
+has detected the next house word clock edge, 3 to 5 cycles after it, and drops a frame
+still waiting at the first of them. These frames are not counted in ``DROP_COUNT``. A
+frame whose edge 120 comes within 3 MCLK cycles of that house edge is either dropped or
+taken. The port runs no pass in that frame. Its clear writes the same word of all four
+banks in one cycle, so it needs 128 free cycles and ends well before the next house event,
+even when four ports are cleared in one 192 kHz house frame, because their kernel passes
+are left out while they refill.
+
+The zero frames of a receiver reset (Sample banks) are inputs of a decimated port's first
+stage like any other, and since every count is written, the input region has no gap.
 
 Latency
 -------
@@ -643,7 +668,8 @@ left by all earlier events, with interlocks on the multiplier and the divider, s
 results depend only on the order and never on how many cycles a step takes. The model
 relies on this rule to match the RTL bit for bit. A context whose ``CTX_ENABLE`` bit is 0
 ignores its events (``tstamp`` is still captured), and SPI writes to a context are
-applied between events.
+applied between events. House events run the engine whatever ``CTX_ENABLE[4]`` is, and
+the positions then use the house context as it stands.
 
 Updates
 -------
@@ -715,24 +741,30 @@ After a running update, with thresholds in 8.24 cycles from ``LOCK_THR`` and
    elif not track: good = good + 1
                    if good == SWITCH_COUNT: track = 1, good = 0
 
-A restart sets phase, preset, enable, track, good and bad to 0 and keeps T, P, D, Q, QN
-and n until the next start overwrites them. The context then starts again from its next
-two update events.
+A restart ends the update, so the enable and track rules do not run after it. It sets
+phase, preset, enable, track, good and bad to 0 and keeps T, P, D, Q, QN and n until the
+next start overwrites them. The context then starts again from its next two update
+events.
 
 The defaults are 8 cycles for ``LOCK_THR``, 64 cycles for ``UNLOCK_THR``, 64 for
 ``ENABLE_COUNT`` and 4,096 for ``SWITCH_COUNT``. Outputs are enabled after 64 good
 updates, and the switch to 2 Hz comes 4,096 updates later (85 ms at 48 kHz), with audio
 running. Because the states are kept in time units, the switch changes only the gains
-between two updates, and the phase and slope stay continuous. An earlier count of 256
-switched before a 44.1 kHz port, which starts from an interval rounded to whole cycles,
-had settled, and it lost lock repeatedly. ``SWITCH_COUNT`` remains writable.
+between two updates, and the phase stays continuous. T's correction ``(m1 * e) >>> s1``
+changes with k1, though, so a switch made with an error of e cycles steps the rate by
+about ``(k1(50 Hz) - k1(2 Hz)) * e / P``, which is 79 ppm for e = 10 at P = 2,400. The
+slope is therefore continuous once the error has settled, as the default counts ensure
+(the step stays within the loop's own noise, under 2 ppm), and a shorter
+``SWITCH_COUNT`` can step the rate. An earlier count of 256 switched before a 44.1 kHz
+port, which starts from an interval rounded to whole cycles, had settled, and it lost
+lock repeatedly. ``SWITCH_COUNT`` remains writable.
 
-On every tick, each enabled context in phase 2 is checked for a stale update, in the
-order 0 to 4. With ``age = (ts - T[55:24]) mod 2^32``, a context with
-``age > 2 * (P >> 48)`` counts one bad update, and restarts when ``bad`` reaches 4. A
-pulled input cable or a lost house word clock is thus caught within 2P plus four ticks
-(about 13,000 cycles, 0.11 ms, at a 48 kHz update rate). The check covers the house
-context too, which has no house events to trigger it once its word clock stops.
+On every tick, each context whose ``CTX_ENABLE`` bit is 1 and that is in phase 2 is
+checked for a stale update, in the order 0 to 4. With ``age = (ts - T[55:24]) mod 2^32``,
+a context with ``age > 2 * (P >> 48)`` counts one bad update, and restarts when ``bad``
+reaches 4. A pulled input cable or a lost house word clock is thus caught within 2P plus
+four ticks (about 13,000 cycles, 0.11 ms, at a 48 kHz update rate). The check covers the
+house context too, which has no house events to trigger it once its word clock stops.
 
 Positions
 ---------
@@ -787,9 +819,10 @@ the interpolator's datapath and the loop's multiplier and divider.
 
 The clock domain crossings are the word clocks into the phase detectors, the receiver
 frames into MCLK (toggle with held data), the output buffer's half index into
-``house_bclk`` (toggle with held data), SPI writes and read requests into MCLK (toggle
-with held data), SPI read data back (held, sampled 400 ns later), ``mute`` and the
-resets. Every synchronizer is two flops.
+``house_bclk`` (toggle with held data), the transmitter's half and playing flag back into
+MCLK (levels that change only at a frame start), SPI writes and read requests into MCLK
+(toggle with held data), SPI read data back (held, sampled 400 ns later), ``mute`` and
+the resets. Every synchronizer is two flops.
 
 ``reset_n`` resets every domain. It asserts asynchronously and is released through each
 domain's own synchronizer (``u_rst_mclk``, ``u_rst_engine``, ``u_rst_in0`` to
