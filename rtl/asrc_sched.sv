@@ -718,7 +718,9 @@ module asrc_sched
   // longer come: at once while the bit is set, which holds the receiver's frames, and at the
   // next word clock event after the release, since a frame arrives at edge 120 of its own
   // count. zero_count is the oldest closed count still owed a write. At the set it is the
-  // current count, unless that count's frame has been taken already.
+  // current count, unless that count's frame has been taken already. The newest closed count
+  // is registered to keep the count arithmetic off the slot's path, so a zero is written one
+  // cycle after its count closes.
   logic [PORTS-1:0]                  reset_seen;
   logic [PORTS-1:0]                  zeroing;
   logic [PORTS-1:0][COUNT_BITS-1:0]  zero_count;
@@ -729,10 +731,15 @@ module asrc_sched
   logic [PORTS-1:0]                  zero_due;
   logic [PORTS-1:0]                  zero_skip;
 
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      closed[p] <= rx_reset[p] ? pd_count[p] : pd_count[p] - COUNT_BITS'(1);
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       reset_set[p] = rx_reset[p] && !reset_seen[p];
-      closed[p]    = rx_reset[p] ? pd_count[p] : pd_count[p] - COUNT_BITS'(1);
       owed[p]      = closed[p] - zero_count[p];
       zero_due[p]  = zeroing[p] && !reset_set[p] && !owed[p][COUNT_BITS-1];
       zero_skip[p] = zero_due[p] && (clearing || discard[p]);
