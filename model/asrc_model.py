@@ -109,6 +109,8 @@ class Chip:
         self.irq_enable = 0
         self.coef_addr = 0
         self.coef_lo = 0
+        self.computing = None
+        self.access_span = None
         self.mute = 0
         self.counts = [0] * 5
         self.ratio = [0] * PORTS
@@ -190,7 +192,7 @@ class Chip:
         elif addr == ADDR_COEF_LO:
             self.coef_lo = data
         elif addr == ADDR_COEF_HI:
-            if self.control.run:
+            if self.coefficients_busy("COEF_HI write"):
                 self.irq_status |= 0x80
             else:
                 self.commit_coefficient(self.coef_addr, self.coef_lo, data)
@@ -204,6 +206,24 @@ class Chip:
         self.interpolator.h[entry] = low - (1 << 32) if low >> 31 else low
         self.interpolator.s[entry] = high - (1 << 32) if high >> 31 else high
         self.interpolator.cache.clear()
+
+    # The banks belong to the engine while RUN is 1 and until it has finished the frame of
+    # the last house event taken with RUN 1. That frame runs at least until the kernels it
+    # surely has are done, and it is done ENGINE_SPAN cycles after the event when no port
+    # is decimated, or else by the next house event. An access in between is a conflict.
+    def coefficients_busy(self, what):
+        if self.control.run:
+            return True
+        if self.computing is None:
+            return False
+        event, busy_until, done = self.computing
+        first, last = self.access_span
+        if last < busy_until:
+            return True
+        if done is not None and first > done:
+            return False
+        self.conflicts.append(f"{what} in [{first}, {last}], near the end of the frame of the house event at {event}")
+        return True
 
     def register_read(self, addr, stamp):
         settings = self.settings
@@ -238,7 +258,7 @@ class Chip:
         if addr == ADDR_COEF_LO:
             return self.coef_lo
         if addr == ADDR_COEF_HI:
-            if self.control.run:
+            if self.coefficients_busy("COEF_HI read"):
                 self.irq_status |= 0x80
                 return 0
             entry = self.coef_addr
@@ -446,10 +466,12 @@ class Chip:
             time = self.clocks.time_of(stamp)
             for port in range(PORTS):
                 if (changed >> port) & 1:
-                    if not self.clocks.receiver_safe(port, time):
+                    setting = (access.data >> (2 + port)) & 1
+                    if not self.clocks.receiver_safe(port, time, setting):
                         self.conflicts.append(f"RX_RESET[{port}] changes at {time} near a frame edge")
-                    if (access.data >> (2 + port)) & 1:
+                    if setting:
                         set_ports.append(port)
+        self.access_span = (stamp, stamp + clocking.WRITE_GUARD_AFTER)
         self.register_write(access.addr, access.data)
         for port in set_ports:
             self.write_zeros(stamp, port, self.zero_frames[port].set(self.counts[port]))
@@ -464,6 +486,7 @@ class Chip:
         window = self.clocks.read_window(access)
         self.check_quiet(f"SPI read {access.addr:02x} at {access.time}", self.read_sources(access.addr),
                          *self.clocks.read_guard(window))
+        self.access_span = window
         self.read_values[access.time] = self.register_read(access.addr, window[1])
 
     def do_lock(self, stamp, check):
@@ -476,6 +499,17 @@ class Chip:
 
     def house_event(self, stamp, house_count):
         control = self.control
+
+        # Frame taken with RUN 1, at least 128 taps for every port at f = 0 that was refilled
+        # before this event
+        self.computing = None
+        if control.run:
+            decimation = [self.settings.decimation(port) for port in range(PORTS)]
+            kernels = sum(1 for port, path in enumerate(self.paths) if path.f == 0 and not path.held
+                          and decimation[port] == 0)
+            decimated = any(path.f or decimation[port] for port, path in enumerate(self.paths))
+            self.computing = (stamp, stamp + clocking.FRAME_START_MIN + engine.TAPS * kernels,
+                              None if decimated else stamp + clocking.ENGINE_SPAN)
         positions = self.loop.positions(house_count)
         house_running = self.loop.running(HOUSE)
         enables = 0

@@ -25,6 +25,13 @@ ENGINE_SPAN = 600
 BANK_CLEAR_CYCLES = 512
 SAMPLE_WRITE_GUARD = 24
 
+# The loop starts the engine's frame at least this many cycles after the house event
+FRAME_START_MIN = 19
+
+# A frame taken at edge 120 is in the sample banks this many cycles later, also when it
+# waits behind a half-band pass
+FRAME_WRITTEN = 100
+
 
 @dataclass
 class WordEvent:
@@ -149,17 +156,21 @@ class Clocking:
     def read_guard(self, window):
         return window[0] - LOOP_LATENCY, window[1] + WRITE_GUARD_AFTER
 
-    def receiver_safe(self, port, time):
+    # A set of RX_RESET only has to keep clear of the frame's hand-over, since the receiver
+    # then takes no frame whether or not it has seen the next LRCLK rise
+    def receiver_safe(self, port, time, setting=False):
         timing = self.ports.get(port)
         if timing is None:
             return True
         frame = 1
         while timing.lrclk_rise(frame) < self.vector.end + FRAME_EDGES * timing.period:
-            start = timing.rising(FRAME_EDGES * frame - 8)
-            if start <= time <= timing.rising(FRAME_EDGES * frame + 4):
-                return False
-            if timing.rising(FRAME_EDGES * frame + LAST_DATA_EDGE - 4) <= time <= \
-                    timing.rising(FRAME_EDGES * frame + LAST_DATA_EDGE + 4) + 100 * self.period:
+            hand_over = timing.rising(FRAME_EDGES * frame + LAST_DATA_EDGE - 4)
+            if setting:
+                zones = [(hand_over, timing.edge(frame, LAST_DATA_EDGE) + FRAME_WRITTEN * self.period)]
+            else:
+                zones = [(timing.rising(FRAME_EDGES * frame - 8), timing.rising(FRAME_EDGES * frame + 4)),
+                         (hand_over, timing.rising(FRAME_EDGES * frame + LAST_DATA_EDGE + 4) + 100 * self.period)]
+            if any(first <= time <= last for first, last in zones):
                 return False
             frame += 1
         return True

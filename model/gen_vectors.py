@@ -154,7 +154,7 @@ class Scenario:
             stamp = clocks.write_stamp(access)
             effective = clocks.time_of(stamp)
             if clocks.quiet(sources, *clocks.write_guard(stamp)) and \
-                    all(clocks.receiver_safe(port, effective) for port in changed_resets):
+                    all(clocks.receiver_safe(port, effective, data & rx_reset_bit(port)) for port in changed_resets):
                 break
             time += SEARCH_STEP_PS
         self.vector.spi.append(access)
@@ -659,6 +659,90 @@ def rxreset_dec96():
     last = last_frame_after(scenario, release, 80)
     tone_inputs(scenario, rates, last, 1900)
     scenario.finish(last)
+    return scenario
+
+
+def reset_after_hand_over(scenario, port, first_frame, control):
+    # CONTROL write that sets RX_RESET once the frame taken at edge 120 is in the banks and
+    # before the next LRCLK rise, in the first frame from first_frame on that leaves room
+    timing = scenario.port_timing(port)
+    clocks = scenario.timing()
+    sources = [(port, None), (HOUSE, None)]
+    for frame in range(first_frame, first_frame + 20):
+        target = clocks.timestamp(timing.edge(frame, clocking.LAST_DATA_EDGE)) + clocking.FRAME_WRITTEN + 2
+        if clocks.quiet(sources, *clocks.write_guard(target)):
+            break
+    access = scenario.write(ADDR_CONTROL, control, earliest=spi_start(clocks, True, ADDR_CONTROL, target))
+    if clocks.write_stamp(access) != target:
+        raise RuntimeError(f"{scenario.name}: RX_RESET[{port}] set at {clocks.write_stamp(access)}, wanted {target}")
+    return frame
+
+
+def rxreset_late():
+    # At 44.1 kHz the next LRCLK rise comes 153 cycles after edge 120, so the set can follow
+    # the frame's write into the banks. The frame keeps its samples, and its count gets no
+    # zero frame.
+    scenario = Scenario("rxreset_late", "receiver reset of port 0 at 44.1 kHz set after a frame's hand-over "
+                        "and before the next LRCLK rise")
+    start = 80_000_000
+    rates = [44100, 48000, 48000, 48000]
+    start_ports(scenario, rates + [48000], start)
+    locked_setup(scenario, range(5), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN)
+    check_setup_time(scenario, start)
+
+    running = ALL_CONTEXTS | RUN
+    frame = reset_after_hand_over(scenario, 0, 10, running | rx_reset_bit(0))
+    release = reset_in_frame(scenario, 0, frame + 3, running)
+    last = last_frame_after(scenario, release, 6)
+    tone_inputs(scenario, rates, last, 2100)
+    scenario.finish(last)
+    scenario.reset_frame = frame
+    return scenario
+
+
+# The house starts 5.8 us after the ports, so port 0's events come 535 cycles after each
+# house event and its frames arrive 500 cycles after it, clear of the snapshots and of the
+# end of the clear
+RECLASS_HOUSE_SHIFT = 5_800_000
+
+
+def rxreset_reclass():
+    # RX_RESET of port 0 is set just before RATE_CLASS takes it from f = 1 to f = 0 in the
+    # 96 kHz house, so two of its counts close in the house frame in which its frames are
+    # discarded. They get no zero frame, and the ring is refilled by the 256th write after
+    # the clear.
+    scenario = Scenario("rxreset_reclass", "receiver reset of port 0 held while RATE_CLASS takes it from "
+                        "f = 1 to f = 0 in a 96 kHz house")
+    start = 80_000_000
+    rates = [192000, 96000, 96000, 96000]
+    start_ports(scenario, rates + [96000], start)
+    house = scenario.vector.ports[HOUSE]
+    scenario.port(HOUSE, 96000, start + RECLASS_HOUSE_SHIFT, house.delay)
+    locked_setup(scenario, range(5), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN)
+    check_setup_time(scenario, start)
+
+    running = ALL_CONTEXTS | RUN
+    clocks = scenario.timing()
+    port0 = scenario.port_timing(0)
+    house = scenario.port_timing(HOUSE)
+    reset_in_frame(scenario, 0, len(frames_until(port0, house.lrclk_rise(12))) + 1, running | rx_reset_bit(0))
+    scenario.rate_codes[0] = RATE_CODE[96000]
+    change = scenario.rate_classes()
+    changed = next(event for event in clocks.events[HOUSE] if event.timestamp > clocks.write_stamp(change))
+    scenario.context(0, scenario.preset_period(0), LOCKED, fields=[2, 3, 8, 9, 11])
+    cleared = clocks.time_of(changed.timestamp)
+    reset_in_frame(scenario, 0, len(frames_until(port0, cleared)) + 8, running)
+
+    ready = cleared + engine.RING * port0.period * clocking.FRAME_EDGES
+    last = last_frame_after(scenario, ready, 4)
+    tone_inputs(scenario, rates, last, 2200)
+    chip = scenario.finish(last)
+    cleared_at, refilled_at = reclass_frames(chip, 0)
+    if cleared_at != changed.frame or refilled_at > last - 3:
+        raise RuntimeError(f"{scenario.name}: port 0 cleared at house event {cleared_at} and refilled at "
+                           f"{refilled_at}, run ends at {last}")
     return scenario
 
 
@@ -1196,6 +1280,53 @@ def coef_passes():
     return scenario
 
 
+# Coefficient access after RUN is cleared
+
+AFTER_RUN_ENTRY = 1500
+AFTER_RUN_EVENT = 8
+AFTER_RUN_OFFSET = 405
+
+
+def coef_after_run():
+    # RUN is cleared 405 cycles after a house event, as soon as the write guard allows, so
+    # the COEF_HI read that follows at the shortest spacing arrives while the engine still
+    # computes that event's frame
+    scenario = Scenario("coef_after_run", "COEF_HI read refused while the engine finishes a frame taken with "
+                        "RUN 1, served after the next house event")
+    start = 80_000_000
+    rates = [192000] * 5
+    start_ports(scenario, rates, start, periods=NEAR_192K)
+    locked_setup(scenario, range(5), LOCKED, fields=[2, 3, 8, 9, 11])
+    scenario.write(ADDR_COEF_ADDR, AFTER_RUN_ENTRY)
+    scenario.write(ADDR_CONTROL, ALL_CONTEXTS | RUN)
+    check_setup_time(scenario, start)
+
+    clocks = scenario.timing()
+    event = house_event_of(scenario, AFTER_RUN_EVENT).timestamp
+    target = event + AFTER_RUN_OFFSET
+    stop = scenario.write(ADDR_CONTROL, ALL_CONTEXTS, earliest=spi_start(clocks, True, ADDR_CONTROL, target))
+    if clocks.write_stamp(stop) != target:
+        raise RuntimeError(f"{scenario.name}: RUN cleared at {clocks.write_stamp(stop)}, wanted {target}")
+    refused = scenario.read(ADDR_COEF_HI)
+    window = clocks.read_window(refused)
+    if window[1] >= event + clocking.FRAME_START_MIN + PORTS * engine.TAPS:
+        raise RuntimeError(f"{scenario.name}: the COEF_HI read ends at {window[1]}, after the frame's kernels")
+
+    scenario.read(ADDR_COEF_ADDR, earliest=house_event_time(scenario, AFTER_RUN_EVENT + 1))
+    scenario.read(ADDR_IRQ_STATUS, mask=0x80)
+    served = scenario.read(ADDR_COEF_HI)
+    scenario.read(ADDR_COEF_LO)
+    scenario.read(ADDR_COEF_ADDR)
+
+    last = last_frame_after(scenario, scenario.spi_free)
+    tone_inputs(scenario, rates, last, 2000)
+    scenario.finish(last)
+    _, s = prototype.load_entries()
+    if refused.data != 0 or served.data != s[AFTER_RUN_ENTRY] & 0xFFFFFFFF:
+        raise RuntimeError(f"{scenario.name}: COEF_HI reads {refused.data:08x} and {served.data:08x}")
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
     "bwswitch": bwswitch,
@@ -1207,6 +1338,8 @@ SCENARIOS = {
     "rxreset": rxreset,
     "rxreset_mid": rxreset_mid,
     "rxreset_dec96": rxreset_dec96,
+    "rxreset_late": rxreset_late,
+    "rxreset_reclass": rxreset_reclass,
     "context_ahead": context_ahead,
     "decimate_house96": decimate_house96,
     "decimate_house48": decimate_house48,
@@ -1217,6 +1350,7 @@ SCENARIOS = {
     "reclass_shrink": reclass_shrink,
     "coef_passes": coef_passes,
     "late_result": late_result,
+    "coef_after_run": coef_after_run,
 }
 
 

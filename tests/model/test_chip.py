@@ -1,3 +1,4 @@
+import copy
 import unittest
 
 import model_path
@@ -5,7 +6,8 @@ import model_path
 import asrc_model
 import gen_vectors
 import loop_filter
-from gen_vectors import ADDR_CONTROL, ALL_CONTEXTS, RUN, Scenario, rx_reset_bit, state_word
+from gen_vectors import (ADDR_COEF_ADDR, ADDR_COEF_HI, ADDR_CONTROL, ADDR_IRQ_STATUS, ALL_CONTEXTS, RUN, Scenario,
+                         rx_reset_bit, state_word)
 from loop_filter import HOUSE
 
 LOCKED = state_word(preset=1, track=1, enable=1)
@@ -228,6 +230,89 @@ class MidFrameResetTest(unittest.TestCase):
                                              (release_stamp, running)])
         self.assertTrue(any("near a frame edge" in text for text in chip.conflicts), chip.conflicts)
         self.assertEqual(self.writes(chip), self.expected(scenario.vector, range(21, 24)))
+
+
+class ForgetTaken(asrc_model.ZeroFrames):
+    # The count at the set is owed a zero frame even when its frame has been taken
+    def set(self, count):
+        self.last = None
+        return super().set(count)
+
+
+class TakenFrameZeroed(WriteLog):
+    def __init__(self, vector):
+        super().__init__(vector)
+        self.zero_frames = [ForgetTaken() for _ in range(4)]
+
+
+class LateSetTest(unittest.TestCase):
+    # Port 0 at 44.1 kHz, RX_RESET set after a frame has been written and before the next
+    # LRCLK rise, released three frames later
+    @classmethod
+    def setUpClass(cls):
+        cls.scenario = gen_vectors.rxreset_late()
+
+    def writes(self, chip):
+        frame = self.scenario.reset_frame
+        return [item for item in chip.written if frame <= item[0] <= frame + 4]
+
+    def expected(self):
+        frame = self.scenario.reset_frame
+        inputs = self.scenario.vector.inputs
+        return ([(frame, inputs[(0, frame)])] + [(count, [0] * 4) for count in range(frame + 1, frame + 4)]
+                + [(frame + 4, inputs[(0, frame + 4)])])
+
+    def test_taken_frame_keeps_its_samples(self):
+        chip = WriteLog(self.scenario.vector).run()
+        self.assertEqual(chip.conflicts, [])
+        self.assertEqual(self.writes(chip), self.expected())
+
+    def test_check_fails_on_zero_for_taken_frame(self):
+        chip = TakenFrameZeroed(self.scenario.vector).run()
+        self.assertIn((self.scenario.reset_frame, [0] * 4), self.writes(chip))
+
+    def test_set_before_frame_is_written_is_flagged(self):
+        vector = copy.deepcopy(self.scenario.vector)
+        clocks = asrc_model.clocking.Clocking(vector)
+        setting = next(access for access in vector.spi if access.write and access.data & rx_reset_bit(0))
+        arrival = next(item for item in clocks.arrivals[0] if item.frame == self.scenario.reset_frame)
+        vector.spi[vector.spi.index(setting)] = control_write_at(clocks, arrival.timestamp + 10, setting.data)
+        chip = asrc_model.simulate(vector)
+        self.assertTrue(any("near a frame edge" in text for text in chip.conflicts), chip.conflicts)
+
+
+class RunOnlyRefusal(asrc_model.Chip):
+    # Coefficient access refused on RUN alone, so a read just after RUN is cleared is served
+    def coefficients_busy(self, what):
+        return bool(self.control.run)
+
+
+class CoefficientAfterRunTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.scenario = gen_vectors.coef_after_run()
+
+    def coefficient_reads(self):
+        return [access for access in self.scenario.vector.spi if not access.write and access.addr == ADDR_COEF_HI]
+
+    def test_read_refused_until_frame_done(self):
+        _, s = gen_vectors.prototype.load_entries()
+        entry = gen_vectors.AFTER_RUN_ENTRY
+        self.assertEqual([access.data for access in self.coefficient_reads()], [0, s[entry] & 0xFFFFFFFF])
+        reads = {access.addr: access.data for access in self.scenario.vector.spi[-5:-3] if not access.write}
+        self.assertEqual(reads, {ADDR_COEF_ADDR: entry, ADDR_IRQ_STATUS: 0x80})
+
+    def test_check_fails_on_refusal_by_run_alone(self):
+        vector = self.scenario.vector
+        found = asrc_model.compare(vector, RunOnlyRefusal(vector).run())
+        self.assertTrue(any(text.startswith(f"read {ADDR_COEF_HI:02x}") for text in found), found)
+
+    def test_read_near_frame_end_is_flagged(self):
+        vector = copy.deepcopy(self.scenario.vector)
+        refused = next(access for access in vector.spi if not access.write and access.addr == ADDR_COEF_HI)
+        refused.time += 40 * vector.mclk
+        chip = asrc_model.simulate(vector)
+        self.assertTrue(any(text.startswith("COEF_HI read") for text in chip.conflicts), chip.conflicts)
 
 
 class StaleTickTest(unittest.TestCase):
