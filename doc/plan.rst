@@ -1140,3 +1140,9 @@ from the pad. The second, for run r25's report of the loop divider's ``remainder
 divider's first step with a register: the step's subtraction had started behind a compare
 of the step count with the numerator shift, about 1.4 ns of the path. The quotient is the
 same on every cycle, since the dividend's one set bit enters on that step either way.
+
+Three more changes mend faults that bench vectors showed at the ports of release 1.1:
+coefficient access with RUN 0 while half-band passes run, a receiver reset set in the
+middle of a frame, and a result that reaches the transmitter after a frame start. Each
+has a vector that fails on the RTL before it. A fourth registers the newest closed count
+of a receiver reset, for a placement report of ``zero_count`` 0.502 ns short.

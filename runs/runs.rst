@@ -48,7 +48,11 @@ judged by ``signoff run --only timing`` and then by a whole ``signoff run`` with
 ``--record``, which failed only ``record`` (r28's figures were still committed). r32 is
 release 1.1: a clean clone of 9c1ea6b with an empty build folder running ``make signoff
 SIGNOFF_ARGS=--record`` once, then ``signoff run --release`` on that build
-(``r31_release_build.rst``, ``r32_signoff.txt``).
+(``r31_release_build.rst``, ``r32_signoff.txt``). r33 is the mended RTL of 9547f05
+built from an empty folder and stopped after global routing, 1.1 ns worse than r30 at
+every stage on the loop filter's paths, and r34 the same netlist with the loop filter
+fenced west of the interpolator, stopped in the repair after placement
+(``r33_mended_rtl.rst``). Their slack is the flow's, on its estimates.
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -85,6 +89,8 @@ r29    f1ed71e / f5718a5           GDS          +0.275      0           +0.050  
 r30    f1ed71e / 1fba6bc           GDS          +0.138      0           +0.031    0         0      1,339,588
 r31    f1ed71e / 9c1ea6b (r30)     GDS          +0.241      0           +0.028    0         0      1,340,268
 r32    f1ed71e / 9c1ea6b           GDS          +0.241      0           +0.028    0         0      1,340,268
+r33    9547f05 / 9547f05           global rt.   -1.691      --          +0.030    0         --     --
+r34    9547f05 / wt 04:23          placement    -4.764      --          --        --        --     --
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -99,13 +105,14 @@ m03    wt 15:26  12/12  --         --          26/30            20/20
 m04    906560f   12/12  99.80%     99.56%      26/30            19/20
 m05    400934a   12/12  99.80%     99.56%      26/30            19/20
 m06    f1ed71e   12/12  99.80%     99.56%      26/30            19/20
+m07    71e1dbb   12/12  99.805%    99.577%     27/30            18/20
 =====  ========  =====  =========  ==========  ===============  ================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``r26_release_build.rst`` (r26 to r28), ``r28_signoff.txt``, ``r29_clean_builds.rst`` (r29 and r30), ``r31_release_build.rst`` (r31 and r32), ``r32_signoff.txt``, ``m01_mutants.rst`` (m01 and
-m02), ``m03_mutants.rst``, ``m04_mutants.rst``.
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``r26_release_build.rst`` (r26 to r28), ``r28_signoff.txt``, ``r29_clean_builds.rst`` (r29 and r30), ``r31_release_build.rst`` (r31 and r32), ``r32_signoff.txt``, ``r33_mended_rtl.rst`` (r33 and r34), ``m01_mutants.rst`` (m01 and
+m02), ``m03_mutants.rst``, ``m04_mutants.rst``, ``m07_mutants.rst``.
 The pictures ``placed_r25.png`` (r25, release 1.1's netlist), ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
-after the tree), ``routed.png`` (r21), ``routed_r28.png`` (r28), ``routed_r30.png`` (r30, the 2,056.32 um core) and ``routed_r32.png`` (r32, release 1.1) are drawn by ``scripts/layout_picture.py``.
+after the tree), ``routed.png`` (r21), ``routed_r28.png`` (r28), ``routed_r30.png`` (r30, the 2,056.32 um core) and ``routed_r32.png`` (r32, release 1.1) and ``cts_r33.png`` (r33 after the tree) are drawn by ``scripts/layout_picture.py``.

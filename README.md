@@ -12,8 +12,36 @@ polyphase filter for ports faster than the house, so that they no longer alias.
 
 ![Routed layout of release 1.1, run r32: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r32.png)
 
-**Status: release 1.1 is signed off (run r32, design and flow at 9c1ea6b, figures at
-192e256); release 1.0 stays buildable.** Later commits change documents and comments only.
+**Status: the RTL on main (9547f05) mends three faults of release 1.1 and passes every
+function check, but its layout is not closed, so nothing after release 1.1 is signed
+off.** Release 1.1 (run r32, design and flow at 9c1ea6b, figures at 192e256) is the last
+signed-off layout, and it carries the three faults below.
+
+The faults and their mends, each with a bench vector that fails on release 1.1's RTL and
+passes on the mended one (`tests/cases/README.rst`):
+
+* Coefficient access with RUN 0 while the half-band passes ran waited for the scheduler's
+  idle state, up to about 600 cycles, so entries were stored and read back wrong. An
+  access now starts in any cycle without a kernel tap, and a read word is filled at most
+  17 MCLK cycles after its request (16 at worst in the bench, whose SPI probe asserts the
+  bound on every read). An access is refused while a frame taken with RUN 1 is still
+  computed (`coef_passes`, `coef_after_run`).
+* A receiver reset set in the middle of a frame left that count unwritten, so its ring
+  slot kept the sample of 256 frames before. Every count from the set to the first frame
+  after the release is now written once, with its frame or with zero (`rxreset_mid`,
+  `rxreset_dec96`, `rxreset_late`, `rxreset_reclass`; `reclass_shrink` regenerated).
+* A result that reached the transmitter after a frame start was followed by the next
+  result written into the half being replayed. A result is now written only while the
+  transmitter is known to play the half passed last; after a late one the next is
+  dropped (`late_result`, compared as whole results).
+
+On 71e1dbb, `signoff run --only lock,design,bench,coverage,mutants` passed all five
+checks (bench 12 runs, 99.805% of lines and 99.577% of branches, mutants 27 of 30 and 18
+of 20; `runs/m07_mutants.rst`), the model tests passed 65 of 65 and `make bench-random`
+192 of 192 runs. The layout run r33 (`runs/r33_mended_rtl.rst`) was stopped after global
+routing at -1.691 ns: the loop filter's paths from its multiplier into the context
+registers ran across the interpolator's fence, about 1.1 ns worse than release 1.1's
+r30 at every stage. The specification and the interface describe the mended RTL.
 
 Release 1.1 is run r32: a clean clone of 9c1ea6b with an empty build folder ran `make
 signoff SIGNOFF_ARGS=--record` once, which ended `SIGNOFF PASS` (29 checks passed), and then
@@ -179,6 +207,17 @@ resets in a run start from the state the run reached, not from random values.
 
 Open in release 1.1, and known limits:
 
+* The mended RTL of 9547f05 has no closed layout (r33 stopped at -1.691 ns after global
+  routing, `runs/r33_mended_rtl.rst`), so `make signoff` and `signoff run --release`
+  have not been run on it, and the targets above are release 1.1's.
+* Control mutant 103 of the mended RTL's draw (the bank clear left out of the skip of a
+  receiver reset's owed counts) survives. A differential run of 45 engine and receiver
+  reset episodes saw it write extra zero frames and no output change
+  (`runs/m07_mutants.rst`).
+* The interface's window for a RUN, SOFT_MUTE, RX_RESET or `mute` change at a house event
+  (19 to 53 cycles after the LRCLK rise) has its upper figure from a sweep of arrival
+  patterns on the loop filter alone, not from a proof.
+
 * The ECO's reroute moves setup: r26's select path read +0.091 ns on the first route and
   -0.174 ns at sign-off after the reroute (r22: +0.062 and -0.128 ns on the SPI read
   path). r28 met it by moving buffers to their single-size drivers before the reroute,
@@ -214,11 +253,12 @@ Open in release 1.1, and known limits:
 * The cell count is 1.7 times the 31,000 of the estimate in release 1.0, almost all of
   it in the loop filter, and release 1.1 adds about 8,500 cells at synthesis, almost all
   in the scheduler (see `doc/plan.rst`, Cell count and LANES).
-* Mutants 0, 7, 9 and 13 survive. Each needs an input that the specification forbids or
+* Mutants 0, 7, 9 and 13 survive on release 1.1's RTL (0, 7 and 13 on the mended RTL). Each needs an input that the specification forbids or
   leaves undefined (`runs/m03_mutants.rst`). Mutant 100 of the control draw survives on
   release 1.1's RTL, and no input was found that shows it (`runs/m04_mutants.rst`).
-* The bench's runs take 47 to 48 s in all on a loaded machine, over the command's
-  guidance of 40 s, which makes `mutants` slow (658 s in the last run).
+* The bench's runs take 94 s in all in `signoff run` on the mended RTL (run m07; the
+  longest, `r6`, about 15 s), over the command's guidance of 40 s, which makes `mutants`
+  slow (526 s). On release 1.1's RTL they took 47 to 48 s.
 * Global placement's timing-driven repair stopped on `RSZ-2008` (wire step options empty)
   whenever its input changed. The placer clamps fenced cells that their wires pull
   outside onto the fence's corners, and the resizer's rebuffering cannot buffer between
@@ -239,9 +279,9 @@ Open in release 1.1, and known limits:
   the fill stage follows the routed database.
 
 Release 1.0's RTL was frozen at commit `751886e`. Release 1.1's RTL is frozen at
-`906560f`, with two changes since, each for a report (the registered `lock` outputs,
-400934a, and the loop divider's first-step register, f1ed71e), as `doc/plan.rst`, RTL
-freeze, gives.
+`906560f`, with two changes in release 1.1, each for a report (the registered `lock`
+outputs, 400934a, and the loop divider's first-step register, f1ed71e), and the mends
+after it (88af6a6 to 9547f05), as `doc/plan.rst`, RTL freeze, gives.
 
 ## Build and test
 
