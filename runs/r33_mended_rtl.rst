@@ -53,6 +53,16 @@ hangs on a level-5 net, so 0.47 ns of skew adds to the path. The loop filter's l
 spread over the whole core (``cts_r33.png``: its flops green, its gates among the grey),
 as in r32, where the same paths met timing.
 
+On the same database, the 400 worst endpoints are all in the five contexts' wide fields
+(``p_high``, ``t_high``, ``d_high``): 62.6 ns of negative slack in all with the platform's
+figures. Every context's gate copies clock their flops at 2.76 to 2.84 ns, except gate 2 of
+context 4 (2.651 ns), while the multiplier's registers launch at 3.089 ns, behind their
+own gate one level below leaf 52 of the tree. Hanging that gate on leaf 52's input net
+(``clknet_5_19_0_mclk_root``), as a trial on a copy of the database, moved the worst slack
+from -0.876 to -0.767 ns and the total from -62.6 to -46.3 ns, with hold at +0.009 ns, so
+the skew is worth about 0.1 ns of the miss and the rest is the data path. In r32 the latest
+MCLK flop was in context 4 (3.115 ns on the release parasitics), which favoured these paths.
+
 The bus that takes the back unit's result into the context registers (``p_bus`` and its
 like, in ``asrc_loop.sv``) feeds all five contexts' wide fields, so its loads lie wherever
 the contexts' flops are placed.
