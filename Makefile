@@ -90,7 +90,8 @@ check-floorplan: place
 	$(CHECK_FLOORPLAN)
 
 # A bank turned the wrong way must fail the check, and so must a lane's read
-# register moved out of its strip and a supply pad without its strap
+# register moved out of its strip, a supply pad without its strap and a bank's
+# tie cell moved away from it
 check-floorplan-fails: place
 	@mkdir -p $(CHECKS)
 	DAMAGE=tests/cases/floorplan_turned_bank.tcl $(CHECK_FLOORPLAN) > $(CHECKS)/floorplan_turned_bank.log 2>&1; \
@@ -103,6 +104,9 @@ check-floorplan-fails: place
 	DAMAGE=tests/cases/pad_strap_missing.tcl $(CHECK_FLOORPLAN) > $(CHECKS)/floorplan_pad_strap.log 2>&1; \
 		status=$$?; grep FAIL $(CHECKS)/floorplan_pad_strap.log; test $$status -ne 0
 	grep -q "FAIL no strap from the pad to the VDD ring" $(CHECKS)/floorplan_pad_strap.log
+	DAMAGE=tests/cases/floorplan_tie_astray.tcl $(CHECK_FLOORPLAN) > $(CHECKS)/floorplan_tie_astray.log 2>&1; \
+		status=$$?; grep FAIL $(CHECKS)/floorplan_tie_astray.log; test $$status -ne 0
+	grep -q "^FAIL S1 tie cells within 50 um of the bank" $(CHECKS)/floorplan_tie_astray.log
 
 # CI: the flow through global placement, then its checks
 ci-flow: $(STAMPS)/floorplan.done

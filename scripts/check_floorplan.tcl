@@ -138,14 +138,19 @@ foreach {bank edge orientation order} $plan {
 # after the fences are lifted moved cells up to 10 um (run r12), hence the tolerance.
 set strip_depth 200.0
 set strip_tolerance 20.0
+set tie_reach 50.0
 set lane_boxes [dict create]
+set bank_ties [dict create]
 set broadcast {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isCore] || ![$inst isPlaced]} {
         continue
     }
     set name [$inst getName]
-    if {[regexp {^u_core\.gen_lane\\?\[(\d)\\?\]\.u_lane\.} $name -> lane]} {
+    if {[regexp {^u_core\.gen_lane\\?\[(\d)\\?\]\.u_lane\.u_sample_bank\.} $name -> lane]
+        && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        dict lappend bank_ties $lane $inst
+    } elseif {[regexp {^u_core\.gen_lane\\?\[(\d)\\?\]\.u_lane\.} $name -> lane]} {
         set box [$inst getBBox]
         if {[dict exists $lane_boxes $lane]} {
             lassign [dict get $lane_boxes $lane] x0 y0 x1 y1 count
@@ -181,6 +186,20 @@ for {set lane 0} {$lane < 4} {incr lane} {
     check {$x0 >= $sx0 && $y0 >= $sy0 && $x1 <= $sx1 && $y1 <= $sy1} [format \
         "lane %d: %d cells in %.1f %.1f %.1f %.1f um, strip %.1f %.1f %.1f %.1f um" \
         $lane $count $x0 $y0 $x1 $y1 $sx0 $sy0 $sx1 $sy1]
+
+    # The bank's own tie cells are placed at its pins and legalized beside them, which can
+    # take one past the strip's end (run r33: 21.5 um past the bank), so they are held to
+    # the bank itself.
+    set farthest 0.0
+    set ties [expr {[dict exists $bank_ties $lane] ? [dict get $bank_ties $lane] : {}}]
+    foreach tie $ties {
+        set tbox [$tie getBBox]
+        set dx [expr {max(0.0, $bx0 - [um [$tbox xMax]], [um [$tbox xMin]] - $bx1)}]
+        set dy [expr {max(0.0, $by0 - [um [$tbox yMax]], [um [$tbox yMin]] - $by1)}]
+        set farthest [expr {max($farthest, $dx + $dy)}]
+    }
+    check {[llength $ties] > 0 && $farthest <= $tie_reach} [format \
+        "S%d tie cells within %.0f um of the bank: %d, farthest %.1f um" $lane $tie_reach [llength $ties] $farthest]
 }
 set far 0
 set centre_limit 200.0

@@ -166,7 +166,9 @@ the reference model with its tests; the full RTL at `LANES = 4`, frozen; the top
 testbench with coverage and mutants; the floorplan by the data flow (lanes fenced into
 their strips, read registers at their pins, the interpolator at the centre, every core
 supply pad strapped to the ring, rows trimmed 3 um from the banks' sides), checked by
-`make check-floorplan` on the placed and the final database; the ECO on the kit's
+`make check-floorplan` on the placed and the final database (a sample bank's own tie
+cells are held within 50 um of the bank rather than to the lane's strip, since r33's
+placement legalized one 21.5 um past the strip's end); the ECO on the kit's
 extraction (`flow/eco.tcl`), which closed the last setup endpoint and the pins over slew
 and load, and balances the clock tree on the routed chip (`flow/eco_clock.tcl`, MCLK
 skew from 0.633 ns in r19 to 0.429 ns); routing with no violation, open or short; DRC
