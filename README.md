@@ -292,7 +292,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of afe8854: 945 s on 15 cores, nothing else running; 1fba6bc: 1,815 s beside two flow runs; release 1.0's dd219d6: 901 s)
+make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of da6cfb8: 2,968 s on 15 cores, most of it the repair after placement; afe8854, release 1.1's RTL: 945 s; release 1.0's dd219d6: 901 s)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
