@@ -3,3 +3,25 @@ setattr -set keep 1 t:sg13g2_IOPad*
 
 # Lanes and interpolator stay modules through synthesis
 setattr -mod -set keep_hierarchy 1 {asrc_lane$*} {asrc_coef$*}
+
+# The loop filter's back-unit adder (60 bits, asrc_loop back_result) becomes a
+# module of its own. ABC's area script maps each module to its least depth and
+# then recovers area up to that depth. Inside the loop filter that depth is
+# the multiplier's, so the adder's Kogge-Stone carries were mapped back into a
+# chain of about 60 gates, 8.1 ns of the 8.68 ns period once its loads were
+# placed across the core (run r33). On its own the adder keeps its prefix
+# depth. Exactly one $add must drive back_result, or synthesis stops here.
+set loop_module [string trim [tee -q -s result.string select -list-mod {asrc_loop$*}]]
+if {[llength $loop_module] != 1} {
+    error "back adder: [llength $loop_module] loop filter modules, expected 1"
+}
+# The adder's output reaches back_result through an alias until it is cleaned
+opt_clean $loop_module
+select -set back_adder $loop_module/w:back_result %ci1 $loop_module/t:\$add %i
+select -assert-count 1 @back_adder
+submod -name asrc_loop_back_adder @back_adder
+yosys cd $loop_module
+yosys rename asrc_loop_back_adder u_back_adder
+yosys cd ..
+select -assert-count 1 $loop_module/u_back_adder
+setattr -mod -set keep_hierarchy 1 asrc_loop_back_adder
