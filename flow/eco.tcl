@@ -395,7 +395,14 @@ foreach net [$block getNets] {
 utl::info FLW 921 "ECO: $changed cells new, resized or moved; $unrouted nets to route again."
 
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Every net is dirty, so the incremental router routes the whole chip in one
+# pass. On the mended RTL's route (run r35) it left congestion where the stage's
+# own global routing had none, and stopped with GRT-0232. The incremental pass
+# is allowed its congestion and only closes the incremental mode; the routes
+# that count come from a whole global routing with the route stage's
+# congestion iterations, which stops on any overflow that it cannot remove.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
