@@ -15,7 +15,13 @@ set eco_drive_margin 1.25
 # least 0.22 ns on r26 (loop filter's select path, +0.044 worst in this view,
 # -0.174 at sign-off). Sizing therefore works to 0.3 ns in this view.
 set eco_setup_margin 0.3
-set eco_hold_margin 0.03
+# Hold is repaired to 0.1 ns in this view, as at global route. This view keeps
+# a split net's wire on the driver's side (the loads move to the new buffer's
+# net, which has no parasitics until the reroute), and the reroute moves every
+# wire. In r35, at 0.03 ns, the split flop _92031_'s path into coefficient
+# bank 2's A_DIN[14] read -0.023 ns of hold at sign-off's slow corner
+# (-0.013 fast), 0.05 ns or more short of this view.
+set eco_hold_margin 0.1
 
 proc eco_extract {tag} {
     # Via resistance as sign-off sets it, for this extraction only
