@@ -15,12 +15,8 @@ set eco_drive_margin 1.25
 # least 0.22 ns on r26 (loop filter's select path, +0.044 worst in this view,
 # -0.174 at sign-off). Sizing therefore works to 0.3 ns in this view.
 set eco_setup_margin 0.3
-# Hold is repaired to 0.1 ns in this view, as at global route. This view keeps
-# a split net's wire on the driver's side (the loads move to the new buffer's
-# net, which has no parasitics until the reroute), and the reroute moves every
-# wire. In r35, at 0.03 ns, the split flop _92031_'s path into coefficient
-# bank 2's A_DIN[14] read -0.023 ns of hold at sign-off's slow corner
-# (-0.013 fast), 0.05 ns or more short of this view.
+# Hold is repaired to 0.1 ns in this view, as at global route, since the
+# reroute moves every wire.
 set eco_hold_margin 0.1
 
 proc eco_extract {tag} {
@@ -161,6 +157,14 @@ proc eco_signal_loads {net} {
 # offer. Such a driver gets a buffer beside it that takes every load of its
 # net, antenna diodes included, so that a strong cell drives the wire and the
 # weak one only the buffer's input. Detailed placement legalizes the buffer.
+# The driver moves onto a new net to the buffer, and the buffer drives the old
+# net with its loads. The extracted wire of the old net then has no driver pin
+# in this view, so its loads are timed as reached at once, early for hold: the
+# repair below gives them their hold margin, which the routed wire only adds
+# to. In r35 and r37 the loads moved instead, and the wire stayed timed on the
+# driver's side, 0.15 ns or more late; _92031_'s path through the buffer into
+# coefficient bank 2's A_DIN[14] then missed hold at sign-off by 0.023 ns and
+# 0.103 ns.
 set eco_split_cell sg13g2_buf_8
 
 proc eco_split_net {inst cell} {
@@ -190,19 +194,43 @@ proc eco_split_net {inst cell} {
     set moved 0
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "INPUT"} {
-            $iterm disconnect
-            $iterm connect $split
             incr moved
         }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $split
+    set driver [lindex $outputs 0]
+    $driver disconnect
+    $driver connect $split
+    [$buffer findITerm A] connect $split
+    [$buffer findITerm X] connect $net
     lassign [$inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     utl::info FLW 926 [format "ECO: %s (%s) drives %s, which takes its %d loads." \
         [$inst getName] [[$inst getMaster] getName] $name $moved]
+    lappend ::eco_split_nets [$net getName]
     return 1
+}
+
+# Worst hold slack through the loads of each split net, in this view
+set ::eco_split_nets {}
+proc eco_split_report {label} {
+    foreach name $::eco_split_nets {
+        set net [get_nets -quiet $name]
+        set loads {}
+        if {[llength $net] == 1} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+        set paths {}
+        if {[llength $loads] > 0} {
+            set paths [find_timing_paths -through $loads -path_delay min -group_path_count 1]
+        }
+        if {[llength $paths] == 0} {
+            utl::warn FLW 931 "ECO: no hold path through the loads of split net $name."
+            continue
+        }
+        utl::info FLW 932 [format "ECO: hold %s through split net %s: %.3f ns, to %s." $label $name \
+            [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    }
 }
 
 set before [eco_snapshot]
@@ -308,9 +336,11 @@ eco_buffers_to_drivers $eco_move_margin $eco_move_reach
 source [file join [file dirname [info script]] eco_clock.tcl]
 eco_clock_balance
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+eco_split_report "before its repair"
 if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
+eco_split_report "after its repair"
 # Hold cells that the repair left away from their loads
 # In run r30 the hold repair after global routing left hold32143 and
 # hold32193 (sg13g2_dlygate4sd3_1) at their sources, with loads up to
