@@ -52,7 +52,19 @@ SIGNOFF_ARGS=--record`` once, then ``signoff run --release`` on that build
 built from an empty folder and stopped after global routing, 1.1 ns worse than r30 at
 every stage on the loop filter's paths, and r34 the same netlist with the loop filter
 fenced west of the interpolator, stopped in the repair after placement
-(``r33_mended_rtl.rst``). Their slack is the flow's, on its estimates.
+(``r33_mended_rtl.rst``). Their slack is the flow's, on its estimates. r35 is a clean clone
+of 6fe79aa (the loop filter's back-unit adder kept as a module in synthesis) with an empty
+build folder: through detailed routing at 6fe79aa, stopped in the ECO's reroute
+(``GRT-0232``), then the ECO onwards again at 98d10b5 in the same folder, whose sign-off
+failed ``slack`` on one hold path behind the ECO's split buffer (-0.023 ns). r36 is a clean
+clone of 98d10b5 from an empty folder, stopped in detailed routing; its placement and tree
+equal r35's bit for bit. r37 is r35's folder at f200895 (ECO onwards rebuilt with a hold
+margin of 0.1 ns), whose sign-off failed hold on the same path by -0.103 ns, setup met; it
+was stopped there. r38 is r35's folder at 657e9ef (ECO onwards rebuilt: a split net keeps
+its loads and wire) running ``make signoff SIGNOFF_ARGS=--record``, then ``signoff run
+--release`` on that build: release 1.2 (``r35_release_build.rst``, ``r38_signoff.txt``).
+The sign-off runs of r35 and r37 were stopped before their end, and ``met`` stands for a
+setup that passed without a recorded figure.
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 run    RTL / flow                  stage        WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)
@@ -91,6 +103,11 @@ r31    f1ed71e / 9c1ea6b (r30)     GDS          +0.241      0           +0.028  
 r32    f1ed71e / 9c1ea6b           GDS          +0.241      0           +0.028    0         0      1,340,268
 r33    9547f05 / 9547f05           global rt.   -1.691      --          +0.030    0         --     --
 r34    9547f05 / wt 04:23          placement    -4.764      --          --        --        --     --
+r35    9547f05 / 6fe79aa           global rt.   -0.083      -0.55       +0.100    0         --     --
+r35    9547f05 / 98d10b5 (r35)     GDS          met         --          -0.023    0         0      --
+r36    9547f05 / 98d10b5           global rt.   -0.083      -0.55       +0.100    0         --     --
+r37    9547f05 / f200895 (r35)     GDS          met         --          -0.103    0         --     --
+r38    9547f05 / 657e9ef (r35)     GDS          +0.186      0           +0.081    0         0      1.3585e6
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
 
 
@@ -115,4 +132,4 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``r26_release_build.rst`` (r26 to r28), ``r28_signoff.txt``, ``r29_clean_builds.rst`` (r29 and r30), ``r31_release_build.rst`` (r31 and r32), ``r32_signoff.txt``, ``r33_mended_rtl.rst`` (r33 and r34), ``m01_mutants.rst`` (m01 and
 m02), ``m03_mutants.rst``, ``m04_mutants.rst``, ``m07_mutants.rst``.
 The pictures ``placed_r25.png`` (r25, release 1.1's netlist), ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
-after the tree), ``routed.png`` (r21), ``routed_r28.png`` (r28), ``routed_r30.png`` (r30, the 2,056.32 um core) and ``routed_r32.png`` (r32, release 1.1) and ``cts_r33.png`` (r33 after the tree) are drawn by ``scripts/layout_picture.py``.
+after the tree), ``routed.png`` (r21), ``routed_r28.png`` (r28), ``routed_r30.png`` (r30, the 2,056.32 um core) ``routed_r32.png`` (r32, release 1.1), ``cts_r33.png`` (r33 after the tree) and ``routed_r38.png`` (r38, release 1.2) are drawn by ``scripts/layout_picture.py``.
