@@ -411,7 +411,8 @@ Reading release 1.0's reports and open list found four more cases.
        to 0.197 ns at slow, coefficient bank 3 1 ps short of the window; on run r28
        (release 1.1's first build): every SRAM lead 0.133 to 0.191 ns at slow, within
        the window; on run r32 (release 1.1), 0.108 to 0.194 ns at slow on the release
-       run's parasitics
+       run's parasitics; on run r38 (release 1.2), 0.124 to 0.228 ns, coefficient bank 3
+       (0.228) and sample bank 3 (0.202) outside the window
    * - N3
      - Release 1.0 was built in two make invocations at two commits whose inputs up to
        routing were identical, not in one ``make signoff``.
@@ -428,7 +429,10 @@ Reading release 1.0's reports and open list found four more cases.
        closes. Met in full by run r32: one ``make signoff SIGNOFF_ARGS=--record`` from
        an empty folder in a clean clone of 9c1ea6b (``SIGNOFF PASS``, every own check
        passing, 53.3% at the floorplan), then ``signoff run --release`` on that build
-       (``SIGNOFF PASS``).
+       (``SIGNOFF PASS``). Not met for release 1.2 (run r38): synthesis to routing
+       were built at 6fe79aa from an empty folder and the ECO onwards again at 657e9ef
+       in the same folder; run r36, from an empty folder at 98d10b5, matched r35's
+       placement and tree bit for bit and was stopped in detailed routing.
    * - N4
      - Global placement's timing-driven repair stopped on ``RSZ-2008`` whenever its input
        changed, so the flow kept release 1.0's floorplan around it. The release 1.1

@@ -883,7 +883,7 @@ constant pin, 4,049 in release 1.1, 0.7 points), and it stops when no side on th
 lies between 54% and the ring's limit.
 
 Release 1.1 is signed off in this core (run r32: 53.3% at the floorplan, 60.1%
-after routing, ``make utilization``).
+after routing, ``make utilization``), and release 1.2 too (run r38: 53.9% and 60.5%).
 
 Macros
 ------
@@ -945,7 +945,11 @@ flight. The loop filter, scheduler and registers fill the centre.
 
 Synthesis keeps ``asrc_lane`` and ``asrc_coef`` as modules and then writes one flat
 netlist in which every cell carries its module path (``u_core.gen_lane[l].u_lane.`` and
-``u_core.u_coef.``). Global placement holds each lane's cells in a fence region, the band
+``u_core.u_coef.``). The loop filter's back-unit adder (the 60-bit sum that feeds the
+contexts' wide fields) is kept as a module of its own too, ``u_core.u_loop.u_back_adder``,
+so that ABC maps it to its own least depth: mapped inside the loop filter, whose least
+depth other cones set, its carries became a chain of about 70 gates that run r33 could
+not close. Global placement holds each lane's cells in a fence region, the band
 200 um deep along its sample bank's inner edge and as long as the bank, and the
 interpolator's cells, less the coefficient banks' output registers, in a square at the
 core centre sized for half density. The fences are lifted after global placement, so
@@ -1145,4 +1149,6 @@ Three more changes mend faults that bench vectors showed at the ports of release
 coefficient access with RUN 0 while half-band passes run, a receiver reset set in the
 middle of a frame, and a result that reaches the transmitter after a frame start. Each
 has a vector that fails on the RTL before it. A fourth registers the newest closed count
-of a receiver reset, for a placement report of ``zero_count`` 0.502 ns short.
+of a receiver reset, for a placement report of ``zero_count`` 0.502 ns short. The
+layout of the mended RTL (run r33) missed setup by 1.691 ns after global routing in the
+loop filter's back-unit adder; that was closed in synthesis, with no RTL change.

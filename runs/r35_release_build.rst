@@ -114,7 +114,7 @@ through each split net's loads before and after its hold repair.
 r38: release 1.2
 ----------------
 
-r35's folder at 657e9ef rebuilt the ECO onwards (the earlier stages' content keys are
+A copy of r35's folder at 657e9ef rebuilt the ECO onwards (the earlier stages' content keys are
 unchanged) and ran ``make signoff SIGNOFF_ARGS=--record``. The ECO read::
 
     ECO: hold before its repair through split net u_core.access_wdata\[14\]: -0.536 ns, to u_core.u_coef.gen_bank[2].u_coef_bank.u_macro/A_DIN[14].

@@ -60,7 +60,7 @@ failed ``slack`` on one hold path behind the ECO's split buffer (-0.023 ns). r36
 clone of 98d10b5 from an empty folder, stopped in detailed routing; its placement and tree
 equal r35's bit for bit. r37 is r35's folder at f200895 (ECO onwards rebuilt with a hold
 margin of 0.1 ns), whose sign-off failed hold on the same path by -0.103 ns, setup met; it
-was stopped there. r38 is r35's folder at 657e9ef (ECO onwards rebuilt: a split net keeps
+was stopped there. r38 is a copy of r35's folder at 657e9ef (ECO onwards rebuilt: a split net keeps
 its loads and wire) running ``make signoff SIGNOFF_ARGS=--record``, then ``signoff run
 --release`` on that build: release 1.2 (``r35_release_build.rst``, ``r38_signoff.txt``).
 The sign-off runs of r35 and r37 were stopped before their end, and ``met`` stands for a

@@ -8,14 +8,27 @@ the house word clock with a time-shared third-order loop filter (50 Hz while acq
 32-phase polyphase filter on four MAC lanes. Coefficients and the loop state are
 loaded over SPI. The chip is one flat level, `akeley_asrc`, with eight 512x64 SRAMs in
 a 64-pad ring with seal ring and fill. Release 1.1 adds half-band decimation ahead of the
-polyphase filter for ports faster than the house, so that they no longer alias.
+polyphase filter for ports faster than the house, so that they no longer alias. Release
+1.2 mends three faults of release 1.1 in coefficient access, receiver reset and the output
+buffer.
 
-![Routed layout of release 1.1, run r32: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r32.png)
+![Routed layout of release 1.2, run r38: lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r38.png)
 
-**Status: the RTL on main (9547f05) mends three faults of release 1.1 and passes every
-function check, but its layout is not closed, so nothing after release 1.1 is signed
-off.** Release 1.1 (run r32, design and flow at 9c1ea6b, figures at 192e256) is the last
-signed-off layout, and it carries the three faults below.
+**Status: release 1.2 is signed off (run r38).** In r38, `make signoff
+SIGNOFF_ARGS=--record` ended `SIGNOFF PASS` (29 checks passed), and then `signoff run
+signoff/akeley_asrc.toml --release` on that build ended `SIGNOFF PASS` (30 checks passed, `lock` and `record` among them; `runs/r38_signoff.txt`;
+`signoff/pending` is empty). Every project check that `make signoff` runs after it passed, each beside its bad input (top layer, density, clock report, utilization, coefficient latency, four-state reset, scan shift, floorplan and views), run as the groups of `make project-checks` side by side once the make's own run of them was stopped after the top-layer and density checks to save time. The RTL is that of 9547f05, and the
+design and flow are commit 657e9ef; the `--record` run's figures are committed as
+`runs/signoff.csv` in 0e5c1db.
+
+How r38 was built (`runs/r35_release_build.rst`): a clean clone of 6fe79aa with an empty
+build folder ran synthesis through detailed routing (run r35). That folder, and then a copy
+of it, moved to 98d10b5, f200895 and 657e9ef, whose changes touch only the ECO (`flow/eco.tcl`), so
+that the content keys of synthesis to routing stayed the same and only the ECO, fill,
+GDS and sign-off were built again at 657e9ef. A build of 657e9ef from one empty folder was
+not run to the end: r36, a clean clone of 98d10b5 (the same synthesis-to-routing inputs),
+gave r35's placement and tree databases bit for bit and was stopped in detailed routing.
+To rebuild release 1.2, check out 0e5c1db and run `make signoff` from an empty build folder.
 
 The faults and their mends, each with a bench vector that fails on release 1.1's RTL and
 passes on the mended one (`tests/cases/README.rst`):
@@ -35,82 +48,64 @@ passes on the mended one (`tests/cases/README.rst`):
   transmitter is known to play the half passed last; after a late one the next is
   dropped (`late_result`, compared as whole results).
 
-On 71e1dbb, `signoff run --only lock,design,bench,coverage,mutants` passed all five
-checks (bench 12 runs, 99.805% of lines and 99.577% of branches, mutants 27 of 30 and 18
-of 20; `runs/m07_mutants.rst`), the model tests passed 65 of 65 and `make bench-random`
-192 of 192 runs. The layout run r33 (`runs/r33_mended_rtl.rst`) was stopped after global
-routing at -1.691 ns: the loop filter's paths from its multiplier into the context
-registers ran across the interpolator's fence, about 1.1 ns worse than release 1.1's
-r30 at every stage. The specification and the interface describe the mended RTL.
+The model tests passed 65 of 65 and `make bench-random` 192 of 192 runs on 71e1dbb (run
+m07, `runs/m07_mutants.rst`). The specification and the interface describe the mended RTL.
 
-Release 1.1 is run r32: a clean clone of 9c1ea6b with an empty build folder ran `make
-signoff SIGNOFF_ARGS=--record` once, which ended `SIGNOFF PASS` (29 checks passed), and then
-`signoff run signoff/akeley_asrc.toml --release` on that build ended `SIGNOFF PASS`
-(30 checks passed, `lock` and `record` among them; `signoff/pending` is empty;
-`runs/r32_signoff.txt`). Every project check that `make signoff` runs
-after it passed, each beside its bad input (top layer, density, clock report, utilization,
-coefficient latency, four-state reset, scan shift, floorplan and views). The `--record` run's figures are
-committed as `runs/signoff.csv` in 192e256, whose design and flow files are those of
-9c1ea6b. To rebuild release 1.1, check out 192e256 and run `make signoff` from an empty build folder (at 9c1ea6b itself, a plain
-`make signoff` fails only `record`, since the figures committed there are the earlier
-build r28's; `SIGNOFF_ARGS=--record` rebuilds it there).
+What changed in the flow for this layout. The mended RTL's first layout, r33, missed setup
+by 1.691 ns after global routing on the loop filter's paths into its context registers
+(`runs/r33_mended_rtl.rst`). Their adder, the back unit's 60-bit sum, had been mapped by
+ABC into a chain of about 70 gates, because ABC recovers area up to the least depth of
+the module it maps. Synthesis now keeps that adder as a module of its own
+(`flow/synth_keep.tcl`, 6fe79aa), and r35 placed at +0.152 ns and read -0.083 ns after
+global routing. The ECO's reroute now takes its guides from a whole global routing
+(98d10b5), since its incremental pass over every net stopped on congestion. A split net
+now keeps its loads and wire while its driver moves to the new buffer, which the ECO's
+view times early for hold, and the ECO repairs hold to 0.1 ns (f200895, 657e9ef): with
+the loads moved instead, one split flop's path into the coefficient banks missed hold at
+sign-off by 0.023 ns (r35) and 0.103 ns (r37).
 
-What changed against release 1.0: a port whose rate class is above the house's is
-decimated by 2 or 4 by half-band stages (S2 with 87 taps, and S1 with 23 ahead of it at
-4) that run on the MAC lanes and write their results back into the lane's own sample
-bank, so no memory is added (review case C3 closed); the bench powers up from random
-start values (N1); the ECO brings every SRAM clock pin within the plan's lead window (N2);
-the release is one `make signoff` from an empty folder (N3); global placement's repair no
-longer stops on `RSZ-2008` (N4); the core is 2,056.32 um square in the same 2,790 um die
-(53.3% at the floorplan); and the ECO puts the port domains' test clock feed back on the
-tree's root and gives a single-size driver over its load a buffer that takes its loads.
+Release 1.1 is run r32 (design and flow 9c1ea6b, figures 192e256; `runs/r32_signoff.txt`,
+`runs/r31_release_build.rst`); its targets table is the README's at 192e256. To rebuild it,
+check out 192e256 and run `make signoff` from an empty build folder. Release 1.0 is run r21
+(`SIGNOFF PASS` with `--release`, 30 checks passed). Its design and flow are commit
+59b937c, and its release run was made at dd219d6. To rebuild it, check out 59b937c and run
+`make signoff` from an empty build folder.
 
-An earlier build of the same RTL, r28 (design and flow ddc3d77, release run at c7b8130),
-also passed `--record` and `--release`, but in release 1.0's 2,026.08 um core, where its
-netlist filled 54.9% against the specification's 52% (`make utilization` failed). Run r30
-built the 2,056.32 um core and failed two sign-off checks, which the ECO of 9c1ea6b
-closes (`runs/r31_release_build.rst`).
+## Targets of release 1.2
 
-Release 1.0 is run r21 (`SIGNOFF PASS` with `--release`, 30 checks passed). Its design
-and flow are commit 59b937c, and its release run was made at dd219d6. To rebuild it,
-check out 59b937c and run `make signoff` from an empty build folder.
-
-## Targets of release 1.1
-
-Run r32 (`runs/r31_release_build.rst`), judged by `signoff run --record` in its `make
+Run r38 (`runs/r35_release_build.rst`), judged by `signoff run --record` in its `make
 signoff` and then `--release` on the same final database. Slow corner (1.08 V, 125 C) with
 5% OCV, hold also at the typical and fast corners, parasitics extracted by `signoff run`
-unless noted. The model and bench figures come from the same RTL (frozen at 906560f with
-two changes since, see below), through the bench, coverage and mutant checks of the same
-sign-off run where named.
+unless noted. The model and bench figures come from the same RTL (9547f05), through the
+bench, coverage and mutant checks of the same sign-off run where named.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.241 ns at slow; +3.396 typical, +4.119 fast | r32 `slack` |
-| Scan shift, `shift` | 40 ns | +1.974 ns worst, slow | r32 `slack` |
-| Hold, both modes, three corners | 50 ps uncertainty | +0.028 ns worst (fast, both modes); +0.082 typical, +0.204 slow | r32 `slack` |
-| Registers on port paths | sign-off's `clocks` bars | 0.649 ns worst (the SPI's `miso` register in `func`, against 1.5; in `shift` 0.623 ns against 1.2, the house transmitter's `sdata[3]`); r30 read 1.478 ns in `shift` | r32 `clocks` |
-| MCLK skew, insertion, SRAM leads, hold buffers | 0.6 ns (aim 0.5), 3.5 ns, 0.15 ns lead, 8% | on the release run's slow parasitics: skew 0.525 ns (within 0.6, over the aim), insertion 3.115 ns, every SRAM 0.108 to 0.194 ns ahead of the flop mean; fast: 0.224 ns and 1.343 ns; hold buffers 0.75% (609 cells). On the flow's extraction (`make clock-report`): 0.509 ns, 3.022 ns, leads 0.122 to 0.200 ns | `runs/release_clock.txt`, `make clock-report` |
-| Static IR drop, VDD and VSS | 3% | 0.36% (4.36 mV) and 1.62% (19.5 mV) | r32 `ir` |
-| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes at all three corners in both modes (r30: two hold delay cells at 331 and 311 fF against 300) | r32 |
-| DRC with seal ring and fill, main decks | no marker | 0 markers (854 `Pad.fR` markers inside the pads' black boxes not counted) | r32 `drc` |
-| LVS | clean | 21 of 21 items | r32 `lvs` |
-| Routing rules, opens and shorts | none | `routing` passes, 5 items, 0 of 80,064 signal nets open | r32 |
-| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 79,960 routed signal nets (`make top-layer`) | r32 |
-| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,056.32 um | r32 |
-| Core square at 52% starting utilization | `make utilization` (52 +- 2%) | 53.3% at the floorplan, core 2,056.32 um square; 60.1% final | r32 |
+| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.186 ns at slow (SPI read path, `read_addr[2]` to `read_word[8]`); +3.523 typical, +4.071 fast | r38 `slack` |
+| Scan shift, `shift` | 40 ns | +3.724 ns worst, slow | r38 `slack` |
+| Hold, both modes, three corners | 50 ps uncertainty | +0.081 ns worst (fast, both modes, `ctx_wr_data[31]` into coefficient bank 1); +0.155 typical, +0.266 slow | r38 `slack` |
+| Registers on port paths | sign-off's `clocks` bars | 0.666 ns worst in `func` (the SPI's `miso` register, against 1.5); 0.409 ns of MCLK port skew in `shift` (against 1.2) | r38 `clocks` |
+| MCLK skew, insertion, SRAM leads, hold buffers | 0.6 ns (aim 0.5), 3.5 ns, 0.15 ns lead, 8% | on the release run's slow parasitics: skew 0.520 ns (within 0.6, 0.020 over the aim), insertion 3.093 ns, SRAM clock pins 0.124 to 0.228 ns ahead of the flop mean; fast: 0.224 ns and 1.347 ns; hold buffers 0.80% (658 cells). On the flow's extraction (`make clock-report`): 0.504 ns, 3.003 ns, leads 0.122 to 0.228 ns | `runs/release_clock.txt`, `make clock-report` |
+| Static IR drop, VDD and VSS | 3% | 0.36% (4.29 mV) and 1.26% (15.2 mV) | r38 `ir` |
+| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes at all three corners in both modes | r38 |
+| DRC with seal ring and fill, main decks | no marker | 0 markers (854 `Pad.fR` markers inside the pads' black boxes not counted) | r38 `drc` |
+| LVS | clean | 21 of 21 items | r38 `lvs` |
+| Routing rules, opens and shorts | none | `routing` passes, 5 items, 0 of 81,448 signal nets open | r38 |
+| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 81,344 routed signal nets (`make top-layer`) | r38 |
+| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,056.32 um | r38 |
+| Core square at 52% starting utilization | `make utilization` (52 +- 2%) | 53.9% at the floorplan, core 2,056.32 um square; 60.5% final | r38 |
 | Alias rejection, twelve decimated pairs of rates | 90 dB | 92.04 dB worst | model `AliasTest` |
 | Passband below 0.40 of the lower of house and ring rate | within 0.1 dB | within 0.0017 dB | model `AliasTest` |
 | Latency of a decimated port | stated | 0.92 ms (192 into 96 kHz) to 2.07 ms (176.4 into 44.1 kHz) | model `LatencyTest`, specification |
-| Decimated workloads, 16 channels, 64 frames | no overrun or dropped frame, bit for bit | met; engine busy 764 of 1,159 cycles a house frame at 96 kHz, 1,020 of 2,570 at 44.1 kHz | bench `workload_dec` |
-| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r32 `bench` |
-| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r32 `bench` |
+| Decimated workloads, 16 channels, 64 frames | no overrun or dropped frame, bit for bit | met (bench run `workload_dec`) | r38 `bench` |
+| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r38 `bench` |
+| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r38 `bench` |
 | Accumulate loop; coefficient address to accumulator | one cycle; at most 11 stages | one cycle in every lane (56 of 56 accumulator bits); 9 stages in every lane (final database's netlist) | `make coef-latency` |
-| Coverage and mutants | the command's bars | 99.80% lines, 99.56% branches; mutants 26 of 30, control 19 of 20 | r32 |
-| Random starts | every bench run | 192 of 192 runs (12 runs, seeds 1 to 16) at f1ed71e | `make bench-random` |
-| Cell count (estimate, not a limit) | about 31,000 | 72,811 at synthesis; 58,613 cells by `size`'s count, buffers and ties aside (at most 93,000; 62,000 planned); 1,340,268 um2 of standard cells after routing | r32 |
-| Power, 192 kHz workload, typical | none set | 86.1 mW | r32 `power` |
-| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF PASS` with `--record` and with `--release` (`runs/r32_signoff.txt`) | r32 / 9c1ea6b |
+| Coverage and mutants | the command's bars | 99.805% lines, 99.577% branches; mutants 27 of 30 (3 proved equivalent), control 18 of 20 | r38 |
+| Random starts | every bench run | 192 of 192 runs (12 runs, seeds 1 to 16) at 71e1dbb | `make bench-random` |
+| Cell count (estimate, not a limit) | about 31,000 | 74,572 at synthesis; 60,027 cells by `size`'s count, buffers and ties aside (at most 93,000; 62,000 planned); 1.3585e6 um2 of standard cells after routing | r38 |
+| Power, 192 kHz workload, typical | none set | 89.0 mW, 47.8 mW of it in the clock network | r38 `power` |
+| Sign-off with seal ring and fill | `SIGNOFF PASS` | `SIGNOFF PASS` with `--record` and with `--release` (`runs/r38_signoff.txt`) | r38 / 657e9ef |
 
 ## Targets of release 1.0
 
@@ -181,17 +176,19 @@ rate-change tests, the decimation RTL, the decimated bench runs, coverage and mu
 the command's bars, the bench's power-up from random starts (review case N1), global
 placement's repair without `RSZ-2008` (N4), the two faults of the tree step found in run
 r23, the SRAM clock leads within the plan's window (review case N2: 0.108 to 0.194 ns ahead of
-the flop mean at slow on r32's release parasitics, `runs/release_clock.txt`), the ECO's moves of a far test clock mux
+the flop mean at slow on r32's release parasitics, `runs/r32_release_clock.txt`; two of r38's leads lie outside it, see below), the ECO's moves of a far test clock mux
 and of buffers far from single-size drivers (r26 to r28), the test clock feed on the
 tree's root and the delay cells over their load (r30's two sign-off misses, closed in
 r32), the 52% core in the 2,790 um die (53.3% at the floorplan, r32), release 1.1 built
 by one `make signoff` from an empty folder and signed off with `--record` and
-`--release` (review case N3, r32), and `runs/signoff.csv`, written by r32's `--record`
-run.
+`--release` (review case N3, r32). For release 1.2: the three mends with their vectors,
+the loop filter's back-unit adder kept as a module in synthesis, the ECO's whole global
+routing and its split nets timed early for hold, release 1.2 signed off with `--record`
+and `--release` (r38), and `runs/signoff.csv`, written by r38's `--record` run.
 
 Every run of the bench also passes from Verilator's random start values
 (`+verilator+rand+reset+2`) with seeds 1 to 16, on the RTL of release 1.0 and on that of
-release 1.1 (commit 400934a, 192 of 192 runs). These are the twelve runs of `design.json` and any
+release 1.1 (commit 400934a, 192 of 192 runs) and on the mended RTL (71e1dbb, 192 of 192). These are the twelve runs of `design.json` and any
 `[[extra_bench]]` run of the same bench (none at present), and `make test` plays them
 (`make bench-random`). The seed also changes the bench's random fill of the SRAMs. A flop
 whose asynchronous reset is already low at time zero keeps its start value in the
@@ -207,11 +204,25 @@ are two-valued and cover the RTL only. X propagation is left to the four-state r
 check and the netlist to the command's `gatesim`, which `make test` does not run. Later
 resets in a run start from the state the run reached, not from random values.
 
-Open in release 1.1, and known limits:
+Open in release 1.2, and known limits:
 
-* The mended RTL of 9547f05 has no closed layout (r33 stopped at -1.691 ns after global
-  routing, `runs/r33_mended_rtl.rst`), so `make signoff` and `signoff run --release`
-  have not been run on it, and the targets above are release 1.1's.
+* Release 1.2 was not built by one `make signoff` from an empty folder at its own commit:
+  synthesis to routing were built at 6fe79aa and kept by their content keys while the
+  ECO onwards was built again at 657e9ef in the same folder (run r38). r36, a build of
+  98d10b5 from an empty folder, matched r35's placement and tree bit for bit, and its
+  global routing's repair read the same figures, but its global-route database differs
+  in its bytes (not traced), and it was stopped in detailed routing.
+* In the ECO's view, a split net's loads are timed as reached with no wire, early for hold
+  and late for nothing, so the hold repair gives them more delay than the routed wire
+  needs: r38's one split net (`u_core.access_wdata[14]`, the coefficient write data, into
+  the four coefficient banks) read -0.536 ns before the repair and +0.254 ns after it in
+  that view. The routed wire's delay then adds to that margin; setup on those paths has
+  more than 5 ns to spare. The view is not corrected by an extraction of the new nets.
+* The ECO's incremental global routing of every net at once left congestion on r35 that a
+  whole global routing of the same chip does not have (`GRT-0232`); the ECO now closes
+  the incremental mode with `-allow_congestion` and routes the chip globally again in
+  full (8 extra iterations on r38, no overflow). Why the incremental pass congests was
+  not traced.
 * Control mutant 103 of the mended RTL's draw (the bank clear left out of the skip of a
   receiver reset's owed counts) survives. A differential run of 45 engine and receiver
   reset episodes saw it write extra zero frames and no output change
@@ -228,39 +239,40 @@ Open in release 1.1, and known limits:
   final figure. The ECO's view after its clock balance and sizing also read that path
   0.35 ns better than before them, which was not traced; the buffer moves now use the
   view before the balance.
-* MCLK skew on the release run's slow parasitics is 0.525 ns, within the specification's
-  0.6 ns but over its 0.5 ns aim (0.509 ns on the flow's extraction); the latest flop is
-  in the loop filter's context 4 (3.115 ns) and the earliest coefficient bank 2's clock
-  pin (2.426 ns, 0.194 ns ahead of the flop mean, inside the plan's lead window), so the
-  SRAM lead adds to the flop spread (`runs/release_clock.txt`). The ECO's balance left
-  one gate copy of context 4 with no tree net in reach (`FLW-0941`), and it acts on the
-  flow's extraction only.
+* MCLK skew on the release run's slow parasitics is 0.520 ns, within the specification's
+  0.6 ns but over its 0.5 ns aim (0.504 ns on the flow's extraction); the latest flop is
+  in the loop filter's context 2 (3.093 ns) and the earliest coefficient bank 3's clock
+  pin (2.421 ns), so the SRAM lead adds to the flop spread (`runs/release_clock.txt`).
+* Two SRAM clock pins lead the flop mean by more than the plan's 0.15 +- 0.05 ns at slow
+  (review case N2): coefficient bank 3 by 0.228 ns and sample bank 3 by 0.202 ns on the
+  release run's parasitics (0.228 and 0.205 ns on the flow's extraction). The ECO's
+  balance removed bank 3's tap and hung its pin on a tree net 568 um away, estimated
+  0.195 ns in its view before the reroute. At fast every lead is 0.045 to 0.099 ns.
 * The port domains' test clock feed is put on the tree's root by the ECO, because the
   tree builder takes it for one of its sinks and puts it on a leaf (r30: 1.1 ns late,
   1.478 ns of port skew in shift mode). The tree step itself could keep the feed out of
   the tree and hang it on the root afterwards, as it does for the SRAM clock pins; that
   was not tried. The feed on the root adds 38 hold buffers in the ECO for the shift
   mode's paths from the port domains.
-* Hold at the fast corner is +0.028 ns in both modes (r32), against +0.050 ns in r28:
-  lane 3's write data into its sample bank (`wdata_q[23]` to `A_DIN[23]`), whose clock
-  pin leads the flop mean by 0.053 ns at fast and 0.108 ns at slow, the least of the
-  eight (`runs/release_timing.txt`, `runs/release_clock.txt`).
-* VSS's static IR drop is 1.62% (19.5 mV, within 3%) against 0.45% in r28, at the cells
-  in the corner between banks S0 and C1 (r30 and r32); VDD's is 0.36%. Why that corner
-  drops more in the larger core was not traced.
-* `record` in r32's release run compares with r32's own `--record` figures. Against
-  r28's, the timed endpoints rose from 60,426 to 60,428 and the excepted endpoints from
-  19,222 to 19,226 (each exception's reach is recorded so that a widening shows); the
-  four endpoints were not traced to their cells.
+* Hold at the fast corner is +0.081 ns in both modes (r38; +0.028 ns in r32), on
+  `ctx_wr_data[31]` into coefficient bank 1's `A_DIN[63]`; the ECO now repairs hold to
+  0.1 ns in its view.
+* VSS's static IR drop is 1.26% (15.2 mV, within 3%; 1.62% in r32), at a cell in the
+  corner between banks S0 and C1 (x 2,219, y 465 um); VDD's is 0.36%. Why that corner
+  drops more than the rest of the core was not traced.
+* `record` in r38's release run compares with r38's own `--record` figures. Against
+  release 1.1's (r32), the timed endpoints rose from 60,428 to 61,784, the excepted
+  endpoints from 19,226 to 19,658 and the synthesized cells from 72,811 to 74,572, with
+  the mends' new registers and synchronizers; the endpoints were not traced one by one.
 * The cell count is 1.7 times the 31,000 of the estimate in release 1.0, almost all of
   it in the loop filter, and release 1.1 adds about 8,500 cells at synthesis, almost all
   in the scheduler (see `doc/plan.rst`, Cell count and LANES).
 * Mutants 0, 7, 9 and 13 survive on release 1.1's RTL (0, 7 and 13 on the mended RTL). Each needs an input that the specification forbids or
   leaves undefined (`runs/m03_mutants.rst`). Mutant 100 of the control draw survives on
   release 1.1's RTL, and no input was found that shows it (`runs/m04_mutants.rst`).
-* The bench's runs take 94 s in all in `signoff run` on the mended RTL (run m07; the
-  longest, `r6`, about 15 s), over the command's guidance of 40 s, which makes `mutants`
-  slow (526 s). On release 1.1's RTL they took 47 to 48 s.
+* The bench's runs take 68 s in all in `signoff run` on the mended RTL (r38; 94 s in run
+  m07 on a busier machine), over the command's guidance of 40 s, which makes `mutants`
+  slow. On release 1.1's RTL they took 47 to 48 s.
 * Global placement's timing-driven repair stopped on `RSZ-2008` (wire step options empty)
   whenever its input changed. The placer clamps fenced cells that their wires pull
   outside onto the fence's corners, and the resizer's rebuffering cannot buffer between
@@ -317,7 +329,8 @@ driver that comes in one size only gets a `buf_8` beside it that takes its loads
 moves a buffer to its driver where the driver comes in one size only, lies more than
 50 um away and the path is within 0.5 ns, repairs setup by sizing and hold, moves a hold
 cell that its repair left more than 150 um from the centre of its loads to that centre,
-and routes the chip again; its log gives the extracted slack before the repair. Before the sizing it
+and routes the chip again from a whole global routing; its log gives the extracted slack
+before the repair, and the hold slack through each split net before and after it. Before the sizing it
 balances MCLK (`flow/eco_clock.tcl`): the port domains' test clock feed goes onto the
 output of the tree's root buffer, a clock gate copy whose flops come more than 0.15
 ns after the flop mean moves to a tree net that brings them near it, an SRAM clock tap
