@@ -813,13 +813,41 @@ module asrc_sched
 
   // Frame write slot of each port
   // A decimated port writes into its first stage's region, the others by count as before.
+  // A port granted again in the cycle of its previous frame's update steps on from the slot
+  // that frame took, since its region is updated only at the end of that cycle. This happens
+  // when a frame waits for a free bank cycle and the zero frame of a receiver reset is taken
+  // in the frame's grant cycle.
   logic [PORTS-1:0][7:0] frame_slot;
   logic [PORTS-1:0][7:0] frame_address;
+  logic [PORTS-1:0][6:0] step_slot;
+  logic [PORTS-1:0]      step_fresh;
+  logic                  grant_any;
+  logic [1:0]            frame_port;
+  logic [15:0]           frame_count;
+  logic [6:0]            frame_next_slot;
+  logic                  frame_kept;
+  logic                  frame_input;
+
+  assign grant_any   = grant != '0;
+  assign frame_kept  = frame_update && !discard[frame_port];
+  assign frame_input = frame_kept && port_factor[frame_port] != 2'd0;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (frame_input && frame_port == 2'(p)) begin
+        step_slot[p]  = frame_next_slot;
+        step_fresh[p] = 1'b0;
+      end else begin
+        step_slot[p]  = input_slot[p];
+        step_fresh[p] = input_fresh[p];
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       if (port_factor[p] != 2'd0) begin
-        frame_slot[p]    = input_fresh[p] ? 8'd0 : step_next(8'(input_slot[p]), input_size(port_factor[p]));
+        frame_slot[p]    = step_fresh[p] ? 8'd0 : step_next(8'(step_slot[p]), input_size(port_factor[p]));
         frame_address[p] = input_base(port_factor[p]) + frame_slot[p];
       end else begin
         frame_slot[p]    = 8'd0;
@@ -874,21 +902,12 @@ module asrc_sched
   // Region updates
   // Frames and results are the only writes into a region, and at most one happens a cycle.
   // A frame updates its region one cycle after its grant, which keeps the grant's priority
-  // logic out of the region registers' path. Frames of one port come at least 500 cycles
-  // apart, so no port is granted again before its update, and a port whose factor changed
-  // at the house event in between drops the update.
-  logic        grant_any;
-  logic [1:0]  frame_port;
-  logic [15:0] frame_count;
-  logic [6:0]  frame_next_slot;
-  logic        frame_kept;
-  logic        frame_input;
+  // logic out of the region registers' path, and a port whose factor changed at the house
+  // event in between drops the update. A result updates its region in its write cycle, at
+  // least 6 cycles before the last tap of the next pass that writes the same region.
   logic        result_feed;
   logic        result_ring;
 
-  assign grant_any   = grant != '0;
-  assign frame_kept  = frame_update && !discard[frame_port];
-  assign frame_input = frame_kept && port_factor[frame_port] != 2'd0;
   assign result_feed = result_write && !result_stage;
   assign result_ring = result_write && result_stage;
 
