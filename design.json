@@ -78,7 +78,7 @@
     ],
     "plusargs": [
       "+test=workload +preload",
-      "+test=bwswitch +vectors=bwswitch,coef_after_run,rxreset_late,rxreset_reclass +preload",
+      "+test=bwswitch +vectors=bwswitch,coef_after_run,rxreset_late,rxreset_reclass,rxreset_wait +preload",
       "+test=ratemix +vectors=ratemix,ratemix_house192,ratemix_house96,decimate_house96,decimate_house48,reclass_shrink +preload",
       "+test=workload_dec +vectors=workload_dec96,workload_dec44,late_result +preload",
       "+test=r6 +vectors=mute,rxreset,rxreset_mid,rxreset_dec96,decimated_wrap,reclass,r6,context_ahead,coef_passes +preload",

@@ -457,9 +457,15 @@ class Chip:
         self.loop.tick(stamp)
 
     def do_write(self, stamp, access):
+        what = f"SPI write {access.addr:02x} at {access.time}"
         sources = self.write_sources(access.addr, access.data)
-        self.check_quiet(f"SPI write {access.addr:02x} at {access.time}", sources,
-                         *self.clocks.write_guard(stamp))
+        if self.sets_receiver_resets(access):
+            # Such a write meets the house only in the enables
+            self.check_quiet(what, [source for source in sources if source[0] != HOUSE],
+                             *self.clocks.write_guard(stamp))
+            self.check_quiet(what, [(HOUSE, None)], *self.clocks.enable_guard(stamp))
+        else:
+            self.check_quiet(what, sources, *self.clocks.write_guard(stamp))
         set_ports = []
         if access.addr == ADDR_CONTROL:
             changed = (access.data ^ self.control.value) >> 2 & 0xF
@@ -467,7 +473,8 @@ class Chip:
             for port in range(PORTS):
                 if (changed >> port) & 1:
                     setting = (access.data >> (2 + port)) & 1
-                    if not self.clocks.receiver_safe(port, time, setting):
+                    safe = self.clocks.receiver_safe(port, time, setting)
+                    if not safe and not (setting and self.silent_hand_over(port, stamp)):
                         self.conflicts.append(f"RX_RESET[{port}] changes at {time} near a frame edge")
                     if setting:
                         set_ports.append(port)
@@ -475,6 +482,23 @@ class Chip:
         self.register_write(access.addr, access.data)
         for port in set_ports:
             self.write_zeros(stamp, port, self.zero_frames[port].set(self.counts[port]))
+
+    # A CONTROL write that sets RX_RESET bits and changes nothing else
+    def sets_receiver_resets(self, access):
+        changed = access.data ^ self.control.value
+        return access.addr == ADDR_CONTROL and changed != 0 and changed & ~(0xF << 2) == 0 \
+            and changed & access.data == changed
+
+    # A set inside a frame's hand-over gives that count zeros whether or not the frame is
+    # taken, when the frame itself carries only zeros. Between edge 120 and the frame's
+    # arrival in MCLK the model would write the count twice.
+    def silent_hand_over(self, port, stamp):
+        clocks = self.clocks
+        frame = clocks.hand_over_frame(port, clocks.time_of(stamp))
+        if frame is None or any(self.vector.inputs.get((port, frame), [0])):
+            return False
+        edge = clocks.timestamp(clocks.ports[port].edge(frame, clocking.LAST_DATA_EDGE))
+        return not edge <= stamp <= edge + clocking.FRAME_ARRIVAL_LATENCY
 
     def do_pin(self, stamp, pin):
         if pin.name != "mute":

@@ -32,6 +32,10 @@ FRAME_START_MIN = 19
 # waits behind a half-band pass
 FRAME_WRITTEN = 100
 
+# The loop forms a house event's enables at most 53 cycles after the event, so a set of
+# RX_RESET alone only has to keep this far from the house events before it
+ENABLE_GUARD = 64
+
 
 @dataclass
 class WordEvent:
@@ -155,6 +159,20 @@ class Clocking:
 
     def read_guard(self, window):
         return window[0] - LOOP_LATENCY, window[1] + WRITE_GUARD_AFTER
+
+    def enable_guard(self, stamp):
+        return stamp - ENABLE_GUARD, stamp + WRITE_GUARD_AFTER
+
+    # Frame whose hand-over zone holds a set of RX_RESET at time, if any
+    def hand_over_frame(self, port, time):
+        timing = self.ports[port]
+        frame = 1
+        while timing.lrclk_rise(frame) < self.vector.end + FRAME_EDGES * timing.period:
+            hand_over = timing.rising(FRAME_EDGES * frame + LAST_DATA_EDGE - 4)
+            if hand_over <= time <= timing.edge(frame, LAST_DATA_EDGE) + FRAME_WRITTEN * self.period:
+                return frame
+            frame += 1
+        return None
 
     # A set of RX_RESET only has to keep clear of the frame's hand-over, since the receiver
     # then takes no frame whether or not it has seen the next LRCLK rise

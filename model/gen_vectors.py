@@ -701,6 +701,80 @@ def rxreset_late():
     return scenario
 
 
+def write_at(scenario, addr, data, stamp):
+    # Write that takes effect exactly at stamp, or None when the SPI port is still busy then
+    clocks = scenario.timing()
+    time = spi_start(clocks, True, addr, stamp)
+    if time < scenario.spi_free:
+        return None
+    access = vecfile.SpiAccess(time, True, addr, data)
+    scenario.vector.spi.append(access)
+    scenario.spi_free = clocks.spi_end(access) + CS_HIGH_PS
+    if addr == ADDR_CONTROL:
+        scenario.control = data
+    return access
+
+
+# Arrival of each port in cycles after the house event. The four S2 passes run from about
+# 24 to 225 cycles after the event, and a frame waits for the free cycles at the end of a
+# pass. Port 1 arrives in the second pass, port 0 in the third and ports 2 and 3 in the
+# fourth, so no lower-numbered port's frame takes the cycle after a port's own write at
+# the end of its pass. The bench's slot probe counts one such write for each port.
+WAIT_ARRIVALS = [138, 86, 182, 186]
+
+
+def rxreset_wait():
+    # Every port is decimated by 2, so each house event runs four S2 passes. RX_RESET is
+    # set one cycle before edge 120 of a frame early in a pass, and the zero frame of its
+    # count waits for the pass to end. The port's next word clock event closes the next
+    # count meanwhile, so the two zero frames are written in consecutive free cycles. The
+    # frame itself carries zeros, so its count holds zero whichever way the set meets it.
+    scenario = Scenario("rxreset_wait", "receiver resets of every port decimated by 2 into a 96 kHz house, "
+                        "set while a frame waits behind the S2 passes")
+    start = 80_000_000
+    rates = [192000] * 4
+    start_ports(scenario, rates + [96000], start)
+    clocks = scenario.timing()
+    house = scenario.port_timing(HOUSE)
+    ready = house.lrclk_rise(1) + refill_time(scenario, 192000, 0)
+    event = next(item.timestamp for item in clocks.events[HOUSE] if clocks.time_of(item.timestamp) > ready)
+    for port in range(PORTS):
+        arrival = next(item.timestamp for item in clocks.arrivals[port] if item.timestamp > event)
+        shift = (event + WAIT_ARRIVALS[port] - arrival) % 600
+        timing = scenario.vector.ports[port]
+        scenario.port(port, 192000, timing.start + shift * MCLK_PS, timing.delay)
+    locked_setup(scenario, range(5), LOCKED, fields=[2, 3, 8, 9, 11])
+    check_setup_time(scenario, start)
+
+    running = ALL_CONTEXTS | RUN
+    scenario.write(ADDR_CONTROL, running, earliest=ready, run=True)
+    clocks = scenario.timing()
+
+    silent = []
+    release = 0
+    for port in range(PORTS):
+        for event in clocks.events[HOUSE]:
+            if clocks.time_of(event.timestamp) < scenario.spi_free + 2 * SETUP_START_PS:
+                continue
+            arrival = next(item for item in clocks.arrivals[port] if item.timestamp > event.timestamp)
+            if abs(arrival.timestamp - event.timestamp - WAIT_ARRIVALS[port]) > 2:
+                raise RuntimeError(f"{scenario.name}: port {port} arrives {arrival.timestamp - event.timestamp} "
+                                   f"cycles after the house event")
+            edge = arrival.timestamp - clocking.FRAME_ARRIVAL_LATENCY
+            if write_at(scenario, ADDR_CONTROL, running | rx_reset_bit(port), edge - 1):
+                break
+        silent.append((port, arrival.frame))
+        timing = scenario.port_timing(port)
+        access = scenario.write(ADDR_CONTROL, running, earliest=timing.edge(arrival.frame + 2, 0))
+        release = clocks.time_of(clocks.write_stamp(access))
+    last = last_frame_after(scenario, release, 24)
+    tone_inputs(scenario, rates, last, 2300)
+    for port, frame in silent:
+        scenario.vector.inputs[(port, frame)] = [0] * engine.CHANNELS
+    scenario.finish(last)
+    return scenario
+
+
 # The house starts 5.8 us after the ports, so port 0's events come 535 cycles after each
 # house event and its frames arrive 500 cycles after it, clear of the snapshots and of the
 # end of the clear
@@ -1340,6 +1414,7 @@ SCENARIOS = {
     "rxreset_dec96": rxreset_dec96,
     "rxreset_late": rxreset_late,
     "rxreset_reclass": rxreset_reclass,
+    "rxreset_wait": rxreset_wait,
     "context_ahead": context_ahead,
     "decimate_house96": decimate_house96,
     "decimate_house48": decimate_house48,

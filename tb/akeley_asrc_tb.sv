@@ -120,6 +120,12 @@ module akeley_asrc_tb;
   longint read_file_count = 0;
   int     read_file_worst = -1;
 
+  // The slot probe (tb/akeley_asrc_slot_probe.sv, also built by tb/run_bench.sh only)
+  // fails on two frame writes of a decimated port into one slot, and counts the writes that
+  // follow their port's previous one in the next cycle
+  bit     slot_probe = 0;
+  longint slot_follows = 0;
+
   task automatic fail(string message, bit always_show = 0);
     if (finished)
       return;
@@ -1016,6 +1022,7 @@ module akeley_asrc_tb;
     busy_overrun = 0;
     read_file_count = 0;
     read_file_worst = -1;
+    slot_follows = 0;
     first_release = -1;
     reset_n = 0;
     current_file = name;
@@ -1037,6 +1044,11 @@ module akeley_asrc_tb;
     if (read_probe)
       $display("%s: %0d SPI reads, read word loaded at most %0d MCLK cycles after the request", name,
                read_file_count, read_file_worst);
+    if (slot_probe)
+      $display("%s: %0d frame writes one cycle after their port's previous one", name, slot_follows);
+    // Each port's receiver reset is set while its frame waits behind an S2 pass
+    if (slot_probe && name == "rxreset_wait" && slot_follows < 4)
+      fail($sformatf("%s: %0d frame writes followed their port's previous one, 4 expected", name, slot_follows), 1);
     if (whole_lag >= 0)
       report_whole_frames();
     if (name.len() >= 12 && name.substr(0, 11) == "workload_dec")

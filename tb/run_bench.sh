@@ -50,9 +50,10 @@ fi
 # The kit's pad models declare pad as inout, which Verilator reports as ASSIGNIN on
 # the chip's input ports; its cell models need the primitives in sg13g2_udp.v.
 # tb/akeley_asrc_busy.sv binds the scheduler probe for the decimated workloads' busy
-# figure (+busy), and tb/akeley_asrc_spi_probe.sv the check of the SPI read word's
-# latency. The sign-off builds the bench without them, because its bench may not
-# reach inside the chip.
+# figure (+busy), tb/akeley_asrc_spi_probe.sv the check of the SPI read word's latency
+# and tb/akeley_asrc_slot_probe.sv the check of the decimated ports' frame slots. The
+# sign-off builds the bench without them, because its bench may not reach inside the
+# chip.
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ASSIGNIN \
   -DFUNCTIONAL -DUNIT_DELAY= \
@@ -60,7 +61,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
   "$cells/sg13g2_stdcell/verilog/sg13g2_udp.v" "$cells/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$cells/sg13g2_io/verilog/sg13g2_io.v" \
   "${rtl[@]}" tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/akeley_asrc_tb.sv tb/akeley_asrc_busy.sv \
-  tb/akeley_asrc_spi_probe.sv > "$out/build.log" 2>&1 \
+  tb/akeley_asrc_spi_probe.sv tb/akeley_asrc_slot_probe.sv > "$out/build.log" 2>&1 \
   || { grep -m 20 '%Error' "$out/build.log"; exit 1; }
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
