@@ -72,8 +72,8 @@ clock. It must provide:
 
 The sample-rate ratios are quotients of two intervals counted in MCLK cycles, so MCLK's
 frequency error cancels out of the conversion. Its frequency still sets the frame
-budget. A 192 kHz house frame is 600 cycles, the engine needs at most 560 of them, and at
-the specification's house tolerance of 192 kHz + 1,000 ppm 39 cycles are left for the
+budget. A 192 kHz house frame is 600 cycles, the engine needs at most 580 of them, and at
+the specification's house tolerance of 192 kHz + 1,000 ppm 19 cycles are left for the
 hand-over to ``house_bclk`` (Akeley-ASRC specification, Frame schedule). A slower MCLK
 eats into those cycles and ends in overruns.
 

@@ -60,18 +60,19 @@ computes the four port positions, and the scheduler then runs ports 0 to 3 back 
 128 taps each. The accumulator loads the product at a port's first tap and adds at the
 others, so the ports follow each other without a bubble.
 
-============================================================  ===============
-Step (192 kHz house, 4 lanes)                                 MCLK cycles
-============================================================  ===============
-House update and the four positions, pipeline fill, drain     48 at most
-Ports 0 to 3, 128 taps each                                   512
-Engine done, counted from the house event                     560 at most
-House frame at 192 kHz + 1,000 ppm                            599
-Left for the half index to reach ``house_bclk``               39
-============================================================  ===============
+================================================================  ===============
+Step (192 kHz house, 4 lanes)                                     MCLK cycles
+================================================================  ===============
+House update and the four positions, from the sampled LRCLK rise  53 at most
+Pipeline fill and drain, up to the half index passed              15
+Ports 0 to 3, 128 taps each                                       512
+Engine done, counted from the sampled house LRCLK rise            580 at most
+House frame at 192 kHz + 1,000 ppm                                599
+Left for the half index to reach ``house_bclk``                   19
+================================================================  ===============
 
 The half index crosses into ``house_bclk`` through a two-flop synchronizer, which takes
-two house bit clock periods (81 ns, about 10 MCLK cycles), so the 39 cycles leave margin
+two house bit clock periods (81 ns, about 10 MCLK cycles), so the 19 cycles leave margin
 for the synchronizer on the house word clock as well. Output frame f therefore carries the
 result of house event f - 1. At lower house rates the frame is 1,200 (96 kHz), 2,400
 (48 kHz) or 2,612 (44.1 kHz) cycles and the engine idles for the rest.
@@ -131,7 +132,7 @@ lanes is every second cycle. Each port has one slot for a frame that waits, four
 served from port 0 up. A frame that arrives while its port's previous frame still waits,
 or while the banks are being cleared after an engine reset, is dropped and counted. At 4
 lanes this never happens in normal operation, since a port brings at most one frame
-every 600 cycles and a waiting slot is served within a few cycles.
+every 600 cycles and a waiting slot is served within 237 cycles (Schedule, below).
 
 Coefficient and MAC pipeline
 ============================
@@ -510,14 +511,17 @@ Result wait                                             1                12
 S2, 4 + 8 x (1 + 45) + 7 holds                          379              379
 Result wait                                             12               12
 Kernel setup                                            5                5
-Kernel, as release 1.0                 560              560              560
-Total                                  560              967              1,157
+Kernel, as release 1.0                 580              580              580
+Total                                  580              987              1,177
 Budget at -1,000 ppm                   599              1,159            2,358
 =====================================  ===============  ===============  ===============
 
 The 88.2 and 44.1 kHz houses have longer frames, so the 96 and 48 kHz columns bound them.
-A waiting frame is written within one pass of 46 cycles at most, far inside the 599 cycles
-before its port's next frame, so no frame is dropped. In a free cycle a result write comes
+A waiting frame is written within 237 cycles of its take, far inside the 599 cycles before
+its port's next frame, so no frame is dropped. The S2 passes free a bank cycle only at the
+start of each pass of 46 cycles (45 taps and a held result write) and at a change of port,
+so port 3 waits longest, behind a received frame and a receiver reset's zero frame of each
+other port (142 cycles without the zero frames). In a free cycle a result write comes
 first, then the clear after an engine reset, the waiting frames from port 0 up, and a
 per-port clear last.
 
@@ -712,8 +716,8 @@ Q lags one update
 -----------------
 
 The divider is serial and takes tens of cycles. A house event can follow a port's update
-by a single cycle, and its positions must be ready within the 48-cycle budget of the
-frame schedule. If positions waited for the new quotient, the house event's latency would
+by a single cycle, and its positions must be ready within the 53 cycles of the frame
+schedule. If positions waited for the new quotient, the house event's latency would
 depend on how close the two events fell. So an update promotes the quotient of the
 previous update (``Q = QN``) and starts the divider on the new P, which has a whole update
 interval (at least 512 cycles) to finish. Positions therefore use R / P from one update
