@@ -103,47 +103,4 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 917 "Tie cells moved to their loads: $moved."
 
-# Back adder gathered at its median
-# Global placement strings the loop filter's back-unit adder (asrc_loop_back_adder,
-# about 600 cells and a carry chain of about 40 gates) out along the path from the
-# multiplier to the five contexts, 145 by 667 um in run r39, so every gate of the chain
-# drives a long wire. Its cells keep their order and move towards their median, so that
-# the middle 80% of them fill a square at half density, and the detailed placer
-# legalizes them. Only the adder's 60 result nets then carry the distance.
-set adder {}
-set xs {}
-set ys {}
-set adder_area 0.0
-foreach inst [$block getInsts] {
-    if {[string match {u_core.u_loop.u_back_adder.*} [$inst getName]]} {
-        set master [$inst getMaster]
-        set adder_area [expr {$adder_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        lassign [$inst getLocation] x y
-        lappend adder $inst
-        lappend xs $x
-        lappend ys $y
-    }
-}
-set count [llength $adder]
-if {$count < 100} {
-    utl::error FLW 952 "Back adder: $count cells."
-}
-set sorted_x [lsort -integer $xs]
-set sorted_y [lsort -integer $ys]
-set middle_x [lindex $sorted_x [expr {$count / 2}]]
-set middle_y [lindex $sorted_y [expr {$count / 2}]]
-set span_x [expr {max($dbu, [lindex $sorted_x [expr {9 * $count / 10}]] - [lindex $sorted_x [expr {$count / 10}]])}]
-set span_y [expr {max($dbu, [lindex $sorted_y [expr {9 * $count / 10}]] - [lindex $sorted_y [expr {$count / 10}]])}]
-set side [expr {sqrt($adder_area / 0.5) * $dbu}]
-set scale_x [expr {min(1.0, 0.8 * $side / $span_x)}]
-set scale_y [expr {min(1.0, 0.8 * $side / $span_y)}]
-foreach inst $adder x $xs y $ys {
-    set x [expr {max($middle_x - $side / 2, min($middle_x + $side / 2, $middle_x + ($x - $middle_x) * $scale_x))}]
-    set y [expr {max($middle_y - $side / 2, min($middle_y + $side / 2, $middle_y + ($y - $middle_y) * $scale_y))}]
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-}
-utl::info FLW 953 [format "Back adder: %d cells from %.0f by %.0f um into a %.0f um square at %.1f %.1f." \
-    $count [expr {$span_x / $dbu}] [expr {$span_y / $dbu}] [expr {$side / $dbu}] \
-    [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
-
 source [file join [file dirname [info script]] scan_stitch.tcl]
