@@ -372,10 +372,11 @@ and from half-band designs made for the purpose.
        ``ratemix`` run (vector ``reclass_shrink``, a ring that shrinks under its write
        slot and a port back to F = 1)
 
-Release 1.0 as built
---------------------
+Releases as built
+-----------------
 
-Reading release 1.0's reports and open list found four more cases.
+Reading release 1.0's reports and open list found four more cases, and the layout of
+release 1.3's RTL a fifth.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +447,16 @@ Reading release 1.0's reports and open list found four more cases.
        buffered by the repair after it.
      - runs r22 (release 1.0's netlist) and r23 (release 1.1's netlist, 361 nets left
        out), both placed without ``RSZ-2008``
+   * - N5
+     - The loop filter's paths from the multiplier through the back adder into the five
+       contexts' wide fields depend on where global placement puts the adder. r35 placed
+       them at +0.152 ns; r39, whose netlist differs only in the scheduler, at -0.048 ns,
+       and it missed setup at sign-off by 0.631 ns. ABC maps the adder's carries into a
+       chain of about 40 gates, and placement strings the chain out along the 1.3 mm
+       between the multiplier and the contexts, with the rest of the loop filter spread
+       around the interpolator.
+     - serious
+     - Open. Gathering the adder after global placement (r40) placed worse (-0.878 ns).
+       Not tried: mapping the adder with the speed script, a register stage on the
+       result bus, a region for the whole back unit.
+     - run r39's sign-off (``runs/r39_slot_mend.rst``)

@@ -886,8 +886,9 @@ script's own area count leaves out the tie cells that the floorplan adds (one fo
 constant pin, 4,049 in release 1.1, 0.7 points), and it stops when no side on the step
 lies between 54% and the ring's limit.
 
-Release 1.1 is signed off in this core (run r32: 53.3% at the floorplan, 60.1%
-after routing, ``make utilization``), and release 1.2 too (run r38: 53.9% and 60.5%).
+Releases 1.1 and 1.2 are signed off in this core (``make utilization`` on run r32: 53.3% at
+the floorplan and 60.1% after routing; run r38: 53.9% and 60.5%). Run r39, with release
+1.3's RTL, fills 53.9% at the floorplan and 60.7% after routing.
 
 Macros
 ------
@@ -1136,23 +1137,8 @@ indices, progress, the snapshot and the refill counters of four ports.
 RTL freeze
 ==========
 
-Release 1.0's RTL was frozen at commit ``751886e``, which run r08 took through the clock
-tree, routing and sign-off, and release 1.0 was built from it. Review case C3 lifted that
-freeze for the decimation of release 1.1. Its RTL passes every bench run at commit
-``906560f``, the decimated runs bit for bit with the model and every run from 16 random
-starts, and is frozen there. A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit. Two have been made since. The first registers the
-``lock`` outputs, for run r24's report of ``lock[3]`` 1.58 ns short with its flop 2.85 mm
-from the pad. The second, for run r25's report of the loop divider's ``remainder[6]``
-0.753 ns short after the tree (sign-off's func SDC, placement estimates), marks the
-divider's first step with a register: the step's subtraction had started behind a compare
-of the step count with the numerator shift, about 1.4 ns of the path. The quotient is the
-same on every cycle, since the dividend's one set bit enters on that step either way.
-
-Three more changes mend faults that bench vectors showed at the ports of release 1.1:
-coefficient access with RUN 0 while half-band passes run, a receiver reset set in the
-middle of a frame, and a result that reaches the transmitter after a frame start. Each
-has a vector that fails on the RTL before it. A fourth registers the newest closed count
-of a receiver reset, for a placement report of ``zero_count`` 0.502 ns short. The
-layout of the mended RTL (run r33) missed setup by 1.691 ns after global routing in the
-loop filter's back-unit adder; that was closed in synthesis, with no RTL change.
+The RTL is frozen at commit ``4d3ba4d``, the RTL of release 1.3. At that commit it passes
+every bench run, the decimated runs bit for bit with the model, and every run from 16
+random starts. A change to it needs a reason from a report, a review or a failing test,
+named in its commit message, and a new layout. Releases 1.0, 1.1 and 1.2 were built from
+the RTL of commits ``751886e``, ``f1ed71e`` and ``9547f05``.
