@@ -301,15 +301,14 @@ Sign-off status
 The chip is signed off only when one ``make signoff`` from a clean checkout ends with
 ``SIGNOFF PASS`` and the project's own checks pass. The verdict of the latest whole run,
 its figures and its commit stand in the README's targets table, every miss with its
-figure and cause in ``signoff/pending``, and the run records in ``runs/``. The clock and
-timing excerpts in ``runs/release_clock.txt`` and ``runs/release_timing.txt`` name the
-run that wrote them in their first line.
+figure and cause in the README's open list, and the run records in ``runs/``. The clock
+and timing excerpts in ``runs/release_clock.txt`` and ``runs/release_timing.txt`` name
+the run that wrote them in their first line.
 
-Release 1.0 is run r21: design and flow at commit 59b937c, built from an empty build
-folder, judged by ``signoff run signoff/akeley_asrc.toml --release`` at dd219d6 (which
-adds only the run's record) with ``SIGNOFF PASS``, and every own check passed on its
-final database. ``signoff/pending`` is empty. The views in ``build/flow/views`` are made
-from that build and the release run's parasitics.
+The latest signed-off release is release 1.2, run r38 (rebuilt by ``make signoff`` at
+commit 0e5c1db), and the views of a build of that commit are those to hand off. Release
+1.3's RTL, which mends the decimated ports' frame slots, has a layout (run r39) that is
+not signed off, since it misses setup and shift-mode hold at sign-off.
 
 Known limits
 ============
