@@ -158,7 +158,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs (the CI run of 1810b28, with release 1.2's RTL, passed in 1,214 s on 15 cores)
+make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of 03723af: 1,896 s on 15 cores)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
