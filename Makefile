@@ -28,7 +28,7 @@ ORFS_BASE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 ORFS = $(ORFS_BASE) NUM_CORES=$(NUM_CORES)
 
 # Stage inputs
-SYNTH_INPUTS = $(VERILOG_FILES) constraints/akeley_asrc_flow.sdc flow/synth_keep.tcl flow/synth.tcl
+SYNTH_INPUTS = $(VERILOG_FILES) constraints/akeley_asrc_flow.sdc flow/synth_keep.tcl flow/back_adder_map.v flow/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan_size.py flow/pad_ring.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/macro_place.tcl flow/regions.tcl flow/rows.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/rebuffer_chains.tcl flow/global_place_pre.tcl flow/regions_off.tcl flow/scan_stitch.tcl flow/read_registers.tcl \

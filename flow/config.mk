@@ -48,6 +48,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+export BACK_ADDER_MAP = $(FLOW_DIR)/back_adder_map.v
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Floorplan
