@@ -341,6 +341,31 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 eco_split_report "after its repair"
+
+# Synchronizer first stages
+# In test mode the port and SPI domains clock through the test clock muxes,
+# which the clock balance above moves, so their clock wires in this view are
+# the old ones. In run r39 the SPI's toggles read at least 0.1 ns of hold into
+# their synchronizers here and -0.030 ns at sign-off (shift mode, fast). A
+# first stage is a crossing in functional mode, where a delay cell ahead of it
+# costs nothing, so each one under 0.3 ns of hold here gets one.
+set eco_sync_hold 0.3
+set eco_sync_cell sg13g2_dlygate4sd3_1
+set delayed 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach pin [get_pins -quiet u_core.*sync.meta*/D] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack >= $eco_sync_hold} {
+        continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell $eco_sync_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_sync_delay_$delayed -net_name eco_sync_net_$delayed
+    utl::info FLW 933 [format "ECO: %s reads %.3f ns of hold, given %s." [get_full_name $pin] $slack $eco_sync_cell]
+    incr delayed
+}
+utl::info FLW 934 "ECO: $delayed synchronizer first stages given a delay cell."
 # Hold cells that the repair left away from their loads
 # In run r30 the hold repair after global routing left hold32143 and
 # hold32193 (sg13g2_dlygate4sd3_1) at their sources, with loads up to

@@ -19,7 +19,11 @@ set ::eco_sram_spread 0.05
 set ::eco_clock_wire 0.00015
 # A clock net keeps IHP's fanout limit of 8
 set ::eco_clock_fanout 8
-set ::eco_clock_reach 250.0
+# The tree's fifth-level nets lie about 360 um apart, and the nearest one can
+# be full. On run r39's final database (sign-off's extraction, slow corner), 32
+# late gates found no net within 250 um that brought their flops near the
+# mean, and 3 within 600 um.
+set ::eco_clock_reach 600.0
 set ::eco_sram_reach 600.0
 # A tap's feed runs 300 to 600 um, where r22's extracted tree read 0.075 to
 # 0.09 ps a um. The slew at the end of such a wire slows the tap too (lane 3's
