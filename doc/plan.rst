@@ -952,9 +952,9 @@ Synthesis keeps ``asrc_lane`` and ``asrc_coef`` as modules and then writes one f
 netlist in which every cell carries its module path (``u_core.gen_lane[l].u_lane.`` and
 ``u_core.u_coef.``). The loop filter's back-unit adder (the 60-bit sum that feeds the
 contexts' wide fields) is kept as a module of its own too, ``u_core.u_loop.u_back_adder``,
-so that ABC maps it to its own least depth: mapped inside the loop filter, whose least
-depth other cones set, its carries became a chain of about 70 gates that run r33 could
-not close. Global placement holds each lane's cells in a fence region, the band
+and synthesis maps it straight into library cells as a Kogge-Stone adder, six prefix
+levels deep (``flow/back_adder_map.v``). ABC leaves such cells alone. Left to ABC, its
+carries became a chain of 39 to 70 gates, and placement strung them across the core. Global placement holds each lane's cells in a fence region, the band
 200 um deep along its sample bank's inner edge and as long as the bank, and the
 interpolator's cells, less the coefficient banks' output registers, in a square at the
 core centre sized for half density. The fences are lifted after global placement, so
