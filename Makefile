@@ -90,8 +90,8 @@ check-floorplan: place
 	$(CHECK_FLOORPLAN)
 
 # A bank turned the wrong way must fail the check, and so must a lane's read
-# register moved out of its strip, a supply pad without its strap and a bank's
-# tie cell moved away from it
+# register moved out of its strip, a supply pad without its strap, a bank's
+# tie cell moved away from it and a scan chain broken halfway
 check-floorplan-fails: place
 	@mkdir -p $(CHECKS)
 	DAMAGE=tests/cases/floorplan_turned_bank.tcl $(CHECK_FLOORPLAN) > $(CHECKS)/floorplan_turned_bank.log 2>&1; \
@@ -107,6 +107,9 @@ check-floorplan-fails: place
 	DAMAGE=tests/cases/floorplan_tie_astray.tcl $(CHECK_FLOORPLAN) > $(CHECKS)/floorplan_tie_astray.log 2>&1; \
 		status=$$?; grep FAIL $(CHECKS)/floorplan_tie_astray.log; test $$status -ne 0
 	grep -q "^FAIL S1 tie cells within 50 um of the bank" $(CHECKS)/floorplan_tie_astray.log
+	DAMAGE=tests/cases/scan_broken_link.tcl $(CHECK_FLOORPLAN) > $(CHECKS)/floorplan_scan_broken.log 2>&1; \
+		status=$$?; grep FAIL $(CHECKS)/floorplan_scan_broken.log; test $$status -ne 0
+	grep -q "^FAIL scan chain 1 runs from scan_in" $(CHECKS)/floorplan_scan_broken.log
 
 # CI: the flow through global placement, then its checks
 ci-flow: $(STAMPS)/floorplan.done

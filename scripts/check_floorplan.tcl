@@ -374,8 +374,10 @@ proc chain_successor {net {depth 0}} {
             || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
             || ($pin eq "c2p" && [string match pad_scan_out_* [$inst getName]])} {
             lappend found $iterm
-        } elseif {$depth < 20 && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        } elseif {$depth < 64 && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
             # Repair buffers and hold delays on the way
+            # The repair at global route can string dozens of buffers on a scan
+            # load that sits beside a critical path (35 in run r41).
             set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
             if {[$output getNet] ne "NULL"} {
                 lappend found {*}[chain_successor [$output getNet] [expr {$depth + 1}]]
