@@ -13,18 +13,13 @@ foreach corner {slow fast} {
 
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
-# Setup reads 0.5 to 0.75 ns worse at global route than here (run r41: -0.210
-# ns here, -0.966 before the global route's repair), and that repair is slow
-# and left -0.418 ns. The repair here works to a margin for that.
-set setup_margin 0.4
-
 # Run r23 left a chain of 36 rebuffer cells on the divider's remainder path
 # here, 2.1 ns short, so chains are taken out as after placement.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 if {[remove_rebuffer_chains]} {
     estimate_parasitics -placement
     repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split" -repair_tns 100 \
-        -setup_margin $setup_margin -verbose
+        -setup_margin 0.0 -verbose
 }
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 
