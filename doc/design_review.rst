@@ -413,7 +413,9 @@ release 1.3's RTL a fifth.
        (release 1.1's first build): every SRAM lead 0.133 to 0.191 ns at slow, within
        the window; on run r32 (release 1.1), 0.108 to 0.194 ns at slow on the release
        run's parasitics; on run r38 (release 1.2), 0.124 to 0.228 ns, coefficient bank 3
-       (0.228) and sample bank 3 (0.202) outside the window
+       (0.228) and sample bank 3 (0.202) outside the window; on run r41 (release 1.3),
+       0.064 to 0.184 ns on the flow's extraction, coefficient bank 0 (0.064) outside the
+       window, where the ECO's balance had estimated 0.116 ns
    * - N3
      - Release 1.0 was built in two make invocations at two commits whose inputs up to
        routing were identical, not in one ``make signoff``.
@@ -449,14 +451,15 @@ release 1.3's RTL a fifth.
        out), both placed without ``RSZ-2008``
    * - N5
      - The loop filter's paths from the multiplier through the back adder into the five
-       contexts' wide fields depend on where global placement puts the adder. r35 placed
+       contexts' wide fields depended on where global placement put the adder. r35 placed
        them at +0.152 ns; r39, whose netlist differs only in the scheduler, at -0.048 ns,
-       and it missed setup at sign-off by 0.631 ns. ABC maps the adder's carries into a
-       chain of about 40 gates, and placement strings the chain out along the 1.3 mm
-       between the multiplier and the contexts, with the rest of the loop filter spread
-       around the interpolator.
+       and it missed setup at sign-off by 0.631 ns. ABC mapped the adder's carries into a
+       chain of about 40 gates, and placement strung the chain out along the 1.3 mm
+       between the multiplier and the contexts.
      - serious
-     - Open. Gathering the adder after global placement (r40) placed worse (-0.878 ns).
-       Not tried: mapping the adder with the speed script, a register stage on the
-       result bus, a region for the whole back unit.
-     - run r39's sign-off (``runs/r39_slot_mend.rst``)
+     - Synthesis maps the adder straight into library cells as a Kogge-Stone adder, six
+       prefix levels deep, which ABC leaves alone (``flow/back_adder_map.v``). At
+       synthesis the worst path through it gained 1.9 ns, and in r41 it is no longer
+       among the worst paths at placement (+1.29 ns on placement estimates, ideal
+       clocks).
+     - runs r39 and r41 (``runs/r39_slot_mend.rst``, ``runs/r41_back_adder.rst``)

@@ -305,19 +305,14 @@ figure and cause in the README's open list, and the run records in ``runs/``. Th
 and timing excerpts in ``runs/release_clock.txt`` and ``runs/release_timing.txt`` name
 the run that wrote them in their first line.
 
-The latest signed-off release is release 1.2, run r38 (rebuilt by ``make signoff`` at
-commit 0e5c1db), and the views of a build of that commit are those to hand off. Release
-1.3's RTL, which mends the decimated ports' frame slots, has a layout (run r39) that is
-not signed off, since it misses setup and shift-mode hold at sign-off.
+The latest signed-off release is release 1.3, run r41 (commit 20b09ad), and the views of
+a build of that commit are those to hand off. Release 1.2 (run r38, commit 0e5c1db) can
+write two frames of a decimated port into one slot of its input region after a receiver
+reset, which release 1.3 mends.
 
 Known limits
 ============
 
-* A port that runs faster than the house aliases. The prototype's cut-off follows the
-  input rate (0.43 of it), so at 192 kHz in and 48 kHz out the band between the house
-  Nyquist frequency and 0.43 of the input rate folds into the output. The specification
-  states the limitation (Akeley-ASRC specification, Prototype), design review case C3
-  stays open, and a decimation stage ahead of the 128-tap filter is the planned fix.
 * Capture in test mode is timed at 40 ns only, so there is no at-speed test, and the
   SRAMs are covered by neither scan nor BIST.
 * The IR check assumes ideal supplies at all sixteen core pads and leaves out the pads'
