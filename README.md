@@ -151,7 +151,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of 20b09ad: 1,518 s on 15 cores, beside a sign-off run)
+make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of 98588cf: 1,238 s on 15 cores)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
