@@ -31,7 +31,8 @@ cell area                                   3,150,068 um2    3,154,272 um2
 0.3 ns of hold in the ECO's view gets a ``dlygate4sd3`` ahead of D. On r39's final
 database with sign-off's parasitics, the SPI's toggles read -0.030 ns into their
 synchronizers, while the ECO had repaired every path to 0.1 ns in its own view. The
-clock balance moves the test clock muxes, and that view keeps their old wires. The delay
+likely cause, not traced path by path, is that the clock balance moved the SPI's test
+clock mux 503 um, and that view keeps the mux's old wires. The delay
 cells took r39's eight short first stages from -0.030 ns worst to +0.206 ns, and
 ``signoff run --only crossings`` passed on that netlist. The gate moves of the MCLK
 balance now reach 600 um instead of 250: on r39's final database, 32 late gate copies
