@@ -221,7 +221,7 @@ GP_ODB = $(RESULTS)/3_3_place_gp.odb
 test:
 	$(MAKE) -j 3 --output-sync=target model-test function-checks bench-random place
 	$(MAKE) -j 4 --output-sync=target ci-flow-check ci-flow-fails early-placed check-floorplan check-floorplan-fails \
-		coef-latency coef-latency-fails xcheck xcheck-fails
+		coef-latency coef-latency-fails xcheck xcheck-fails topmetal2-fails
 
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model
@@ -317,6 +317,24 @@ gds-density-fails: $(STAMPS)/final.done
 		status=$$?; cat $(CHECKS)/gds_density_unfilled.log; test $$status -ne 0
 	grep -q "^FAIL GFil.g" $(CHECKS)/gds_density_unfilled.log
 
+# The kit's TopMetal2 rules, its recommended TM2.bR among them, on the whole
+# chip GDS, with TM2.bR also run unshielded (scripts/topmetal2_drc.py says why)
+.PHONY: topmetal2 topmetal2-fails
+
+topmetal2: $(STAMPS)/gds.done
+	$(PYTHON_EXE) scripts/topmetal2_drc.py --gds $(CHIP_GDS) --top akeley_asrc --work $(CHECKS)/topmetal2
+
+# Lines 3 um apart over 100 um: one pair that the kit's deck reports and one
+# that only the unshielded check does
+topmetal2-fails:
+	@mkdir -p $(CHECKS)/topmetal2_bad
+	$(PYTHON_EXE) tests/cases/gds_tm2_wide_space.py $(CHECKS)/topmetal2_bad/bad.gds akeley_asrc
+	$(PYTHON_EXE) scripts/topmetal2_drc.py --gds $(CHECKS)/topmetal2_bad/bad.gds --top akeley_asrc \
+		--work $(CHECKS)/topmetal2_bad/work > $(CHECKS)/topmetal2_bad.log 2>&1; \
+		status=$$?; cat $(CHECKS)/topmetal2_bad.log; test $$status -ne 0
+	grep -q "^FAIL TM2.bR: 1 markers" $(CHECKS)/topmetal2_bad.log
+	grep -q "^FAIL TM2.bR unshielded: 2 markers" $(CHECKS)/topmetal2_bad.log
+
 # A die that TopMetal2 covers whole must stop the finishing step
 gds-finish-fails:
 	@mkdir -p $(CHECKS)/gds_covered
@@ -348,6 +366,7 @@ signoff-run:
 project-checks:
 	$(MAKE) top-layer top-layer-fails
 	$(MAKE) gds-density gds-density-fails gds-finish-fails
+	$(MAKE) topmetal2 topmetal2-fails
 	$(MAKE) clock-report clock-report-fails clock-report-notree-fails CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) utilization utilization-fails UTILIZATION_ODB=$(FINAL_ODB)
 	$(MAKE) coef-latency coef-latency-fails xcheck xcheck-fails

@@ -1081,7 +1081,9 @@ Power grid
 ==========
 
 The core ring uses TopMetal1 and TopMetal2 between core and pads, fed by the eight VDD
-and eight VSS pads. Over the core, TopMetal1 straps run vertical and TopMetal2 straps
+and eight VSS pads. Its VDD and VSS sides are 10 um wide and 5 um apart, the space that
+the kit's recommended rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a
+parallel run of more than 50 um; the TopMetal1 sides keep the same space. Over the core, TopMetal1 straps run vertical and TopMetal2 straps
 horizontal, and Metal1 carries the cell rails. Each SRAM gets a macro grid by its
 orientation. The north and south banks have their Metal4 ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` pins upright, so Metal5 straps run horizontally across them. The turned east and

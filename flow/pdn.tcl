@@ -12,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+# The ring's sides are 10 um wide, so on TopMetal2 the VDD and VSS sides need
+# 5 um between them over their whole run (TM2.bR); both layers get the same.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
     -core_offsets 8.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.0 -offset 13.6 -extend_to_core_ring
