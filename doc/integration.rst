@@ -305,8 +305,11 @@ figure and cause in the README's open list, and the run records in ``runs/``. Th
 and timing excerpts in ``runs/release_clock.txt`` and ``runs/release_timing.txt`` name
 the run that wrote them in their first line.
 
-The latest signed-off release is release 1.3, run r41 (commit 20b09ad), and the views of
-a build of that commit are those to hand off. Release 1.2 (run r38, commit 0e5c1db) can
+The latest signed-off release is release 1.4, run r43 (commit 3d5e539), signed off by
+its ``--record`` sign-off run; its ``--release`` run and its views had not been made when
+this was written. Release 1.3 (run r41, commit 20b09ad) breaks the kit's recommended rule
+TM2.bR at its core ring, whose VDD and VSS sides on TopMetal2 are 3 um apart; release 1.4
+puts them 5 um apart. Release 1.2 (run r38, commit 0e5c1db) can
 write two frames of a decimated port into one slot of its input region after a receiver
 reset, which release 1.3 mends.
 

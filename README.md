@@ -10,62 +10,72 @@ half-band decimation ahead of the polyphase filter, so that it does not alias.
 Coefficients and the loop state are loaded over SPI. The chip is one flat level,
 `akeley_asrc`, with eight 512x64 SRAMs in a 64-pad ring with seal ring and fill.
 
-![Routed layout of run r41 (release 1.3): lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r41.png)
+![Routed layout of run r43 (release 1.4): lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r43.png)
 
-**Status: release 1.3 is signed off.** Its RTL is frozen at 4d3ba4d and its layout is run
-r41, whose stage inputs are those of commit 20b09ad (`runs/r41_back_adder.rst`). `signoff run` with
-`--record` ended `SIGNOFF PASS` with 29 checks passed, `signoff run --release` on the same
-build ended `SIGNOFF PASS` with 30 (`runs/r41_signoff.txt`), and every project check
-passed beside its bad input. `signoff/pending` is empty. To rebuild it, check out
-20b09ad, or any later commit whose stage inputs are the same, and run `make signoff` from
-an empty build folder.
+**Status: release 1.4 is signed off by its `--record` run; its `--release` run and part
+of the project checks did not finish.** Release 1.4 is release 1.3's RTL (frozen at
+4d3ba4d) with the core ring's VDD and VSS sides 5 um apart instead of 3 um, which
+release 1.3 broke on TopMetal2 (the kit's recommended rule TM2.bR, 2 markers:
+`akeley_asrc:drc:rule/TM2.bR`). Its layout is run r43, built from commit 3d5e539's stage
+inputs (`runs/r43_ring_spacing.rst`). `make signoff-run SIGNOFF_ARGS=--record` on r43
+ended `SIGNOFF PASS` with 29 checks passed (`runs/r43_signoff.txt`), and `make
+topmetal2` passed on its chip GDS. `signoff run --release`, the views, the release
+reports and the project checks after the density check were started on r43 and had not
+ended when this was written; the release reports (`runs/release_clock.txt`,
+`runs/release_timing.txt`) are still release 1.3's (r41). `signoff/pending` is empty.
 
+Release 1.3 is run r41 (check out 04e1e9a). Its core ring's VDD and VSS sides on
+TopMetal2 are 10 um wide and 3 um apart over about 2,090 um, which breaks TM2.bR on the
+north and south sides; sign-off's `drc` did not report it (see Build and test).
 Release 1.2 is run r38 (check out 0e5c1db). It can write two frames of a decimated port
 into one slot of its input region when a receiver reset's zero frame follows a frame
 that waited behind the S2 passes (bench vector `rxreset_wait`), which release 1.3 mends.
 Release 1.1 is run r32 (check out 192e256) and release 1.0 run r21 (design and flow
-59b937c, release run at dd219d6). The README at each of 0e5c1db, 192e256 and dd219d6
-gives that release's targets.
+59b937c, release run at dd219d6). The README at each of 04e1e9a, 0e5c1db, 192e256 and
+dd219d6 gives that release's targets.
 
-## Targets of release 1.3
+## Targets of release 1.4
 
-Run r41: a clean clone with an empty build folder built the flow to the chip GDS (`make
-route`, then `make gds`), then `make signoff-run SIGNOFF_ARGS=--record`, the project
-checks and `signoff run --release` ran on that build. Slow corner (1.08 V, 125 C) with 5%
-OCV, hold also at the typical and fast corners, parasitics extracted by `signoff run`
-unless noted. The function figures come from r41's own sign-off run.
+Run r43: the flow from an empty build folder to the chip GDS (`make synth`, `make
+floorplan`, `make gds`), then `make signoff-run SIGNOFF_ARGS=--record` on that build.
+Slow corner (1.08 V, 125 C) with 5% OCV, hold also at the typical and fast corners,
+parasitics extracted by `signoff run` unless noted. The function figures come from r43's
+own sign-off run. Rows marked r41 come from project checks that were not run on r43; r43
+repeats r41's placement, tree and global routing figures from the same inputs, and
+differs in the ring and in the ECO's result.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.110 ns at slow (`scan_out[0]`), +0.200 ns worst register path (SPI read word); +3.275 typical, +4.183 fast | r41 `slack` |
-| Scan shift, `shift` | 40 ns | +1.712 ns worst, slow | r41 `slack` |
-| Hold, both modes, three corners | 50 ps uncertainty | +0.037 ns at fast in both modes (`ctx_wr_data[10]` into coefficient bank 0's `A_DIN[42]`); `func` +0.127 typical, +0.294 slow | r41 `slack` |
-| Registers on port paths | sign-off's `clocks` bars | `clocks` passes, 28 of 28 items; port skew 0.660 ns | r41 `clocks` |
+| MCLK setup, `func` | 8.680 ns, 0.26 ns uncertainty | +0.101 ns at slow (SPI read word register path, and `scan_out[0]` +0.101); +3.476 typical, +4.174 fast | r43 `slack` |
+| Scan shift, `shift` | 40 ns | +1.713 ns worst, slow (`spi_miso`) | r43 `slack` |
+| Hold, both modes, three corners | 50 ps uncertainty | +0.063 ns at fast in `shift` (context 0 into context 2's scan input); `func` +0.089 fast, +0.328 slow | r43 `slack` |
+| Registers on port paths | sign-off's `clocks` bars | `clocks` passes, 28 of 28 items; port skew 0.619 ns (`spi_sck`) | r43 `clocks` |
 | MCLK skew, insertion, SRAM leads, hold buffers | 0.6 ns (aim 0.5), 3.5 ns, 0.15 ns lead, 8% | skew 0.542 ns on the flow's extraction (`make clock-report`) and 0.568 ns on sign-off's at slow (`runs/release_clock.txt`), latest flop in context 2; insertion 3.049 and 3.144 ns; SRAM clock pins 0.064 to 0.184 ns ahead of the flop mean on the flow's extraction, coefficient bank 0 (0.064, and 0.049 on sign-off's) outside the plan's 0.15 +- 0.05; hold buffers 0.74% (618 cells) | `make clock-report` and `make release-reports` on r41 |
-| Static IR drop, VDD and VSS | 3% | 0.35% (4.2 mV) and 1.69% (20.3 mV) | r41 `ir` |
-| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes at all three corners in both modes | r41 |
-| DRC with seal ring and fill, main decks | no marker | `drc` passes, 0 counted markers | r41 `drc` |
-| LVS | clean | 21 of 21 items | r41 `lvs` |
-| Routing rules, opens and shorts | none | `routing` passes, 5 items | r41 |
-| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 81,286 routed signal nets (`make top-layer`) | r41 |
-| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,056.32 um | r41 `goals` |
+| Static IR drop, VDD and VSS | 3% | 0.35% (4.2 mV) and 1.69% (20.3 mV) | r43 `ir` |
+| Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes at all three corners in both modes | r43 |
+| DRC with seal ring and fill, main decks | no marker | `drc` passes, 0 counted markers | r43 `drc` |
+| TopMetal2 rules with the recommended TM2.bR, whole chip | no marker | 0 markers from the kit's deck and 0 unshielded (`make topmetal2`); release 1.3 had 2 | r43 |
+| LVS | clean | 21 of 21 items | r43 `lvs` |
+| Routing rules, opens and shorts | none | `routing` passes, 5 items | r43 |
+| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 81,288 routed signal nets (`make top-layer`) | r43 |
+| Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,056.32 um | r43 `goals` |
 | Core square at 52% starting utilization | `make utilization` (52 +- 2%) | 54.0% at the floorplan, core 2,056.32 um square; 60.7% final | r41 |
 | Alias rejection, twelve decimated pairs of rates | 90 dB | 92.04 dB worst | model `AliasTest` |
 | Passband below 0.40 of the lower of house and ring rate | within 0.1 dB | within 0.0017 dB | model `AliasTest` |
 | Latency of a decimated port | stated | 0.92 ms (192 into 96 kHz) to 2.07 ms (176.4 into 44.1 kHz) | model `LatencyTest`, specification |
-| Decimated workloads, 16 channels, 64 frames | no overrun or dropped frame, bit for bit | met (bench run `workload_dec`) | r41 `bench` |
-| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r41 `bench` |
-| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r41 `bench` |
+| Decimated workloads, 16 channels, 64 frames | no overrun or dropped frame, bit for bit | met (bench run `workload_dec`) | r43 `bench` |
+| Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r43 `bench` |
+| Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r43 `bench` |
 | Accumulate loop; coefficient address to accumulator | one cycle; at most 11 stages | one cycle in every lane (56 of 56 accumulator bits); 9 stages in every lane | `make coef-latency` on r41 |
-| Coverage and mutants | the command's bars | 99.806% lines, 99.579% branches; mutants 26 of 30 (2 proved equivalent), control 18 of 20 | r41 |
+| Coverage and mutants | the command's bars | 99.806% lines, 99.579% branches; mutants 26 of 30 (2 proved equivalent), control 18 of 20 | r43 |
 | Random starts | every bench run | 192 of 192 runs (12 runs, seeds 1 to 16) | `make bench-random` in `make test` at 20b09ad |
-| Cell count (estimate, not a limit) | about 31,000 | 74,469 at synthesis; 59,962 cells by `size`'s count, buffers and ties aside; 1.3671e6 um2 of standard cells after routing | r41 |
-| Power, 192 kHz workload, typical | none set | 87.67 mW, 47.62 mW of it in the clock network | r41 `power` |
-| Sign-off with seal ring and fill | `SIGNOFF PASS` | met: `SIGNOFF PASS`, 29 passed with `--record`, 30 with `--release` | r41 |
+| Cell count (estimate, not a limit) | about 31,000 | 74,469 at synthesis; 59,962 cells by `size`'s count, buffers and ties aside; 1.3673e6 um2 of standard cells after routing | r43 |
+| Power, 192 kHz workload, typical | none set | 87.68 mW, 47.62 mW of it in the clock network | r43 `power` |
+| Sign-off with seal ring and fill | `SIGNOFF PASS` | met: `SIGNOFF PASS`, 29 passed with `--record`; the `--release` run did not finish | r43 |
 
 ## What is closed and what is open
 
-Closed in release 1.3:
+Closed in release 1.4:
 
 * The specification, the interface, the integration notes and the design review.
 * The reference model with its tests, and the bench vectors that it writes.
@@ -85,17 +95,30 @@ Closed in release 1.3:
 * The clock tree with its balance on the routed, extracted chip (`flow/eco_clock.tcl`),
   and the ECO on the kit's extraction (`flow/eco.tcl`), which also gives every
   synchronizer first stage short of 0.3 ns of hold a delay cell.
-* The layout of r41 with `SIGNOFF PASS`, and every own check, each beside its bad input.
+* The core ring's VDD and VSS sides 5 um apart, which TM2.bR asks on TopMetal2, and the
+  TopMetal2 check on the chip GDS (`make topmetal2`).
+* The layout of r43 with `SIGNOFF PASS` from its `--record` run.
 
-Open in release 1.3, and known limits:
+Open in release 1.4, and known limits:
 
-* Setup at slow is met by 0.110 ns, and the worst paths at global route (r41: -0.416 ns
+* Release 1.3 (r41) breaks `akeley_asrc:drc:rule/TM2.bR` at 2 places, (1394.88, 347.16)
+  and (1394.88, 2442.48): its ring sides on TopMetal2 are 3 um apart. Release 1.4 mends
+  it.
+* Sign-off's `drc` does not report two wide TopMetal2 lines that are too close (the
+  kit's TM2.bR with KLayout's shielding; see Build and test). `make topmetal2` stands in
+  for that part.
+* On r43, `signoff run --release`, the views, the release reports and the project checks
+  after the density check (clock report, utilization, coefficient latency, four-state
+  reset, scan shift, floorplan check) had not ended when this was written. Their r41
+  figures stand in the table where marked.
+
+* Setup at slow is met by 0.101 ns (r43), and the worst paths at global route (r43 and r41: -0.416 ns
   before extraction) are spread over the scheduler and the loop filter's front unit.
   Another placement of the same netlist may need the ECO to do more.
-* Release 1.3 was not built by one `make signoff`: `make gds` was stopped once in global
-  placement and run again as `make route` and `make gds`, the sign-off run and the
-  project checks ran as separate targets, and the clone moved from b6f8206 to 20b09ad
-  on the way, with the same inputs for every stage that had run (`runs/r41_back_adder.rst`).
+* Release 1.4 was not built by one `make signoff` from a clean clone: it was built in a
+  working checkout whose build folder began empty, as `make synth`, `make floorplan`
+  (twice: first with release 1.3's ring), `make gds` and `make signoff-run`
+  (`runs/r43_ring_spacing.rst`).
 * The repair at global route left a chain of 35 buffer cells on the scan load of
   `u_sched.port_count[0]`. The chain shifts intact, and the floorplan check's limit on
   the buffers it follows was raised from 20 to 64 after it failed on this chain, which
@@ -128,7 +151,7 @@ Open in release 1.3, and known limits:
 * `rxreset_wait` covers ports decimated by 2 into a 96 kHz house. The same case with
   ports decimated by 4 into a 44.1 or 48 kHz house has no vector; the mend does not depend
   on the factor.
-* VSS's static IR drop is 1.69% on r41 (within 3%), at the corner between banks S0 and
+* VSS's static IR drop is 1.69% on r43 (within 3%), at the corner between banks S0 and
   C1 (x 2,223, y 525 um); why that corner drops more than the rest was not traced.
 * The cell count is 1.7 times the 31,000 of the estimate (specification, Cell count and
   LANES).
@@ -165,7 +188,7 @@ side, the CI checks on the globally placed database (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run
 --early` on the placed database, the floorplan and scan check (`make check-floorplan`),
 the coefficient-latency check and the four-state reset check, each own check also on
-its bad input. Only `SIGNOFF PASS` from a whole `signoff run` is sign-off; no other
+its bad input, and the TopMetal2 check on its bad input (`make topmetal2-fails`). Only `SIGNOFF PASS` from a whole `signoff run` is sign-off; no other
 script stands in for it.
 
 Synthesis keeps the lanes and the interpolator as modules, so that placement can fence
@@ -193,7 +216,8 @@ fill (`scripts/gds_finish.py`), runs `signoff run signoff/akeley_asrc.toml` in b
 modes (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), and then the project's checks
 on the final database, each beside its bad input: `make top-layer` (no signal wire or via
 above Metal5, the measure of the specification's signal layers now that the command's
-`top_layer` bar is withdrawn), the kit's density deck, MCLK skew, insertion, SRAM lead
+`top_layer` bar is withdrawn), the kit's density deck, the kit's TopMetal2 rules with
+the recommended TM2.bR, also run without shielding (`make topmetal2`), MCLK skew, insertion, SRAM lead
 and hold-buffer share (`make clock-report`), utilization, coefficient latency, the
 four-state reset check, the scan shift through every chain, the floorplan check, the
 hand-off views and the release reports. In run r41 on 15 cores, synthesis and the
@@ -203,6 +227,14 @@ and fill 7, and the sign-off run 37 minutes (DRC and LVS most of it, with the ex
 rules left out). The tree runs at
 8 threads and routing at 12 (`ROUTE_CORES`), since a run repeats exactly only at a fixed
 thread count.
+
+Sign-off's `drc` runs the kit's TM2.bR (5 um of space beside a TopMetal2 line wider
+than 5 um over a parallel run of more than 50 um) as the kit writes it: a separation
+check between all TopMetal2 and its wide part, with KLayout's default shielding. Two
+wide lines then shield each other, so a pair of wide lines too close is never reported,
+only a wide line beside a narrow one. `make topmetal2` (`scripts/topmetal2_drc.py`)
+stands in for that part: it runs the kit's TopMetal2 table on the whole chip GDS in
+flat mode and the same rule again without shielding, and fails on either's markers.
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false` in
 `signoff/akeley_asrc.toml`): the command's release bars leave them out above 10,000
