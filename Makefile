@@ -418,8 +418,10 @@ views-fails: views
 	grep -q "^FAIL akeley_asrc_fast_1p32V_m40C.lib is empty" $(CHECKS)/views_broken.log
 
 # Clock and timing excerpts for the release, from the final database and the
-# sign-off run in SIGNOFF_OUT
+# sign-off run in SIGNOFF_OUT; LAYOUT names the run that made the layout
+LAYOUT ?= unnamed
+
 release-reports:
 	OPENROAD=$(OPENROAD) $(PYTHON) scripts/release_reports.py --odb $(FINAL_ODB) --signoff $(SIGNOFF_OUT) \
-		--build $(BUILD) --slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)" --platform $(PLATFORM_DIR) \
+		--build $(BUILD) --layout $(LAYOUT) --slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)" --platform $(PLATFORM_DIR) \
 		--clock-out runs/release_clock.txt --timing-out runs/release_timing.txt

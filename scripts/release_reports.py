@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--build", required=True, help="build folder, for the header")
+    parser.add_argument("--layout", required=True, help="the run that made the layout, for the header")
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
     parser.add_argument("--platform", required=True)
@@ -103,7 +104,7 @@ def main():
     else:
         status = f"Run {run}, a review copy and not the release"
     header = [
-        f"{status}: database {args.build} (6_final.odb, sha256 {odb_hash[:12]}),",
+        f"{status} on layout {args.layout}: database {args.build} (6_final.odb, sha256 {odb_hash[:12]}),",
         f"sign-off run {signoff} with verdict SIGNOFF {verdict}. Written by make release-reports.",
         "",
     ]
