@@ -415,7 +415,9 @@ release 1.3's RTL a fifth.
        run's parasitics; on run r38 (release 1.2), 0.124 to 0.228 ns, coefficient bank 3
        (0.228) and sample bank 3 (0.202) outside the window; on run r41 (release 1.3),
        0.064 to 0.184 ns on the flow's extraction, coefficient bank 0 (0.064) outside the
-       window, where the ECO's balance had estimated 0.116 ns
+       window, where the ECO's balance had estimated 0.116 ns; on run r43 (release 1.4),
+       0.134 to 0.187 ns on the flow's extraction and 0.127 to 0.183 ns at slow on the
+       release run's parasitics, every lead within the window
    * - N3
      - Release 1.0 was built in two make invocations at two commits whose inputs up to
        routing were identical, not in one ``make signoff``.
@@ -435,7 +437,12 @@ release 1.3's RTL a fifth.
        (``SIGNOFF PASS``). Not met for release 1.2 (run r38): synthesis to routing
        were built at 6fe79aa from an empty folder and the ECO onwards again at 657e9ef
        in the same folder; run r36, from an empty folder at 98d10b5, matched r35's
-       placement and tree bit for bit and was stopped in detailed routing.
+       placement and tree bit for bit and was stopped in detailed routing. Release 1.4
+       (run r43) was built from an empty folder with 3d5e539's stage inputs by the stage
+       targets in turn (its floorplan made first with release 1.3's ring, then again),
+       and one ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of 9f98de5 on
+       that build passed with every own check, which the integration notes' Sign-off
+       status accepts; it was not built by one ``make signoff`` from an empty folder.
    * - N4
      - Global placement's timing-driven repair stopped on ``RSZ-2008`` whenever its input
        changed, so the flow kept release 1.0's floorplan around it. The release 1.1

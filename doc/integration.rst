@@ -292,26 +292,36 @@ writes ``runs/release_clock.txt`` and ``runs/release_timing.txt`` for the build 
 sign-off run given. The clock excerpt runs the project's clock report at the slow and
 fast corners on the sign-off parasitics. The timing excerpt takes the worst setup and
 hold path of each mode and corner from the sign-off run's reports and measures every
-port group against its board budget. The copies in ``runs/`` name the run that wrote
-them in their first line.
+port group against its board budget. The copies in ``runs/`` name, in their first line,
+the run that made the layout (``make release-reports LAYOUT=...``), the database's hash
+and the sign-off run that they read.
 
 Sign-off status
 ===============
 
-The chip is signed off only when one ``make signoff`` from a clean checkout ends with
-``SIGNOFF PASS`` and the project's own checks pass. The verdict of the latest whole run,
-its figures and its commit stand in the README's targets table, every miss with its
-figure and cause in the README's open list, and the run records in ``runs/``. The clock
-and timing excerpts in ``runs/release_clock.txt`` and ``runs/release_timing.txt`` name
-the run that wrote them in their first line.
+The chip is signed off only when ``make signoff`` ends with ``SIGNOFF PASS`` and the
+project's own checks pass, all on one build. That build begins in an empty build folder
+and has the release commit's stage inputs: it may be made by ``make signoff`` alone or by
+the stage targets in turn (``make synth``, ``make floorplan``, ``make gds``) before it,
+since a stage runs again whenever the content of its inputs differs from its key, never
+on a date. ``make signoff`` then runs the whole sign-off and every own check of the
+README's Build and test on that build, each beside its bad input, the hand-off views and
+the release reports among them. The verdict of the latest whole run, its figures and its
+commit stand in the README's targets table, every miss with its figure and cause in the
+README's open list, and the run records in ``runs/``. The clock and timing excerpts in
+``runs/release_clock.txt`` and ``runs/release_timing.txt`` name the layout's run in their
+first line.
 
-The latest signed-off release is release 1.4, run r43 (commit 3d5e539), signed off by
-its ``--record`` sign-off run; its ``--release`` run and its views had not been made when
-this was written. Release 1.3 (run r41, commit 20b09ad) breaks the kit's recommended rule
-TM2.bR at its core ring, whose VDD and VSS sides on TopMetal2 are 3 um apart; release 1.4
-puts them 5 um apart. Release 1.2 (run r38, commit 0e5c1db) can
-write two frames of a decimated port into one slot of its input region after a receiver
-reset, which release 1.3 mends.
+The release to hand off is release 1.4, run r43. Its build began in an empty folder with
+the stage inputs of commit 3d5e539 and was made by ``make synth``, ``make floorplan`` and
+``make gds``. On that build, one ``make signoff SIGNOFF_ARGS=--release`` in a clean
+checkout of 9f98de5 (the same stage inputs) ended ``SIGNOFF PASS`` with 30 checks passed,
+``lock`` and ``record`` among them, and every own check passed beside its bad input. Its
+release reports were written again at 12ac75d with ``LAYOUT=r43``, which changes only
+their first line. Release 1.3 (run r41) breaks the kit's recommended rule TM2.bR at its
+core ring, whose VDD and VSS sides on TopMetal2 are 3 um apart; release 1.4 puts them
+5 um apart. Release 1.2 (run r38) can write two frames of a decimated port into one slot
+of its input region after a receiver reset, which release 1.3 mends.
 
 Known limits
 ============

@@ -886,9 +886,9 @@ script's own area count leaves out the tie cells that the floorplan adds (one fo
 constant pin, 4,049 in release 1.1, 0.7 points), and it stops when no side on the step
 lies between 54% and the ring's limit.
 
-Releases 1.1 to 1.3 are signed off in this core (``make utilization`` on run r32: 53.3% at
+Releases 1.1 to 1.4 are signed off in this core (``make utilization`` on run r32: 53.3% at
 the floorplan and 60.1% after routing; run r38: 53.9% and 60.5%; run r41: 54.0% and
-60.7%).
+60.7%; run r43: 54.0% and 60.7%).
 
 Macros
 ------

@@ -53,8 +53,38 @@ counted markers, LVS 21 of 21. ``make topmetal2`` on r43's chip GDS: no marker (
 table took 8.5 minutes). ``make top-layer`` and its bad input, and ``make gds-density``,
 passed.
 
-Not finished when this was written: ``signoff run --release``, the views, the release
-reports, and the project checks after the density check.
+Release run
+-----------
+
+On r43's build, in a clean checkout of 9f98de5 (the same stage inputs; ``make gds`` found
+every stage up to date), one ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_OUT=build/signoff/release NUM_CORES=10`` ran from 16:10 to 17:54 UTC (28 December) with no
+make error:
+
+* ``signoff run --release``: ``SIGNOFF PASS akeley_asrc: 30 passed``, ``lock`` and
+  ``record`` among them (``r43_release_signoff.txt``), in 45 minutes; its figures equal
+  the ``--record`` run's.
+* ``make top-layer``: no shape of 81,288 routed signal nets above Metal5.
+* ``make gds-density``: no marker; ``make topmetal2``: no marker.
+* ``make clock-report`` on the flow's extraction: MCLK skew 0.544 ns, insertion 3.047
+  ns, SRAM clock pins 0.134 to 0.187 ns ahead of the flop mean (all within the plan's
+  0.15 +- 0.05 ns), 620 hold buffers, 0.745% of the standard-cell area.
+* ``make utilization``: 54.0% at the floorplan, 60.7% final, core square.
+* ``make coef-latency``: 9 stages from coefficient address to accumulator and 56 of 56
+  accumulator bits in one cycle, in every lane. ``make xcheck``: no unknown output after
+  reset.
+* ``make scan-shift``: chains of 133, 132, 132 and 135 bits shift out unchanged.
+* ``make check-floorplan``: 0 failed, pad straps 16 of 16.
+* ``make views``: 12 views.
+* Every bad input failed as expected: top layer, density (unfilled GDS), finishing
+  (covered die), TopMetal2, clock report (zero skew limit, no tree), utilization (short
+  core), coefficient latency (two cases), four-state reset, scan shift (broken chain),
+  floorplan (five cases) and views (no database, cut-off and empty views).
+* ``make release-reports``: at slow on the release run's parasitics MCLK skew 0.567 ns
+  (latest flop in context 2, earliest the output buffer), insertion 3.140 ns, SRAM
+  leads 0.127 to 0.183 ns; at fast skew 0.287 ns and insertion 1.400 ns. The reports
+  were written again at 12ac75d with ``LAYOUT=r43``, which changed only their first
+  line (``release_clock.txt``, ``release_timing.txt``).
 
 Why the ECO's extracted slack differs from r41's (-0.230 against -0.311 ns) with the
 same routed stages before it was not traced. ``routed_r43.png`` is drawn by

@@ -75,8 +75,9 @@ placement started again once from the same floorplan, with the ECO of 3bfe7d9 an
 at 20b09ad by ``make signoff-run SIGNOFF_ARGS=--record`` and ``signoff run --release``:
 release 1.3. r42 is r41's placement with the tree's repair to a 0.4 ns margin (9a893b7,
 reverted by 9eee13a), stopped after the tree (``r41_back_adder.rst``). r43 is 3d5e539's flow
-inputs (the ring's sides 5 um apart) built from an empty folder on a new machine and
-judged by ``make signoff-run SIGNOFF_ARGS=--record``: release 1.4
+inputs (the ring's sides 5 um apart) built from an empty folder on a new machine,
+judged by ``make signoff-run SIGNOFF_ARGS=--record``, then by one ``make signoff
+SIGNOFF_ARGS=--release`` in a clean checkout of 9f98de5 on the same build: release 1.4
 (``r43_ring_spacing.rst``).
 
 =====  ==========================  ===========  ==========  ==========  ========  ========  =====  ===============
@@ -148,7 +149,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_place_loop_state.rst``,
 ``r05_place_divider.rst`` (r04 and r05), ``r06_place.rst``, ``r07_stock_tree.rst``,
 ``r08_designed_tree.rst``, ``r09_first_signoff.rst`` (r08 routed to r11),
 ``r11_signoff.txt`` (the whole sign-off run's verdict), ``r12_floorplan.rst`` (r12 to
-r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``r26_release_build.rst`` (r26 to r28), ``r28_signoff.txt``, ``r29_clean_builds.rst`` (r29 and r30), ``r31_release_build.rst`` (r31 and r32), ``r32_signoff.txt``, ``r33_mended_rtl.rst`` (r33 and r34), ``r35_release_build.rst`` (r35 to r38), ``r38_signoff.txt``, ``r39_slot_mend.rst`` (r39, r40 and m08), ``r39_signoff.txt``, ``r41_back_adder.rst`` (r41 and r42), ``r41_signoff.txt``, ``r38_release_clock.txt`` and ``r38_release_timing.txt`` (release 1.2's excerpts), ``m01_mutants.rst`` (m01 and
+r14), ``r14_signoff.txt``, ``r15_eco.rst`` (r15 to r19), ``r19_signoff.txt``, ``r20_clock.rst`` (r20 and r21), ``r21_signoff.txt``, ``r22_flow_fixes.rst``, ``r23_decimation_flow.rst`` (r23 to r25), ``r26_release_build.rst`` (r26 to r28), ``r28_signoff.txt``, ``r29_clean_builds.rst`` (r29 and r30), ``r31_release_build.rst`` (r31 and r32), ``r32_signoff.txt``, ``r33_mended_rtl.rst`` (r33 and r34), ``r35_release_build.rst`` (r35 to r38), ``r38_signoff.txt``, ``r39_slot_mend.rst`` (r39, r40 and m08), ``r39_signoff.txt``, ``r41_back_adder.rst`` (r41 and r42), ``r41_signoff.txt``, ``r43_ring_spacing.rst``, ``r43_signoff.txt`` (r43's ``--record`` run), ``r43_release_signoff.txt`` (r43's ``--release`` run), ``r38_release_clock.txt`` and ``r38_release_timing.txt`` (release 1.2's excerpts), ``r41_release_clock.txt`` and ``r41_release_timing.txt`` (release 1.3's), ``m01_mutants.rst`` (m01 and
 m02), ``m03_mutants.rst``, ``m04_mutants.rst``, ``m07_mutants.rst``.
 The pictures ``placed_r25.png`` (r25, release 1.1's netlist), ``placed.png`` (r19, whose placement r21 repeats bit for bit), ``cts.png`` (r07,
 after the tree), ``routed.png`` (r21), ``routed_r28.png`` (r28), ``routed_r30.png`` (r30, the 2,056.32 um core) ``routed_r32.png`` (r32, release 1.1), ``cts_r33.png`` (r33 after the tree) ``routed_r38.png`` (r38, release 1.2) ``routed_r39.png`` (r39, release 1.3's RTL, not signed off) ``routed_r41.png`` (r41, release 1.3) and ``routed_r43.png`` (r43, release 1.4) are drawn by ``scripts/layout_picture.py``.

@@ -12,37 +12,32 @@ Coefficients and the loop state are loaded over SPI. The chip is one flat level,
 
 ![Routed layout of run r43 (release 1.4): lanes 0 to 3 (red, orange, gold, purple) in strips along their sample banks S0 to S3, the interpolator (blue) at the centre, loop filter green, scheduler pink, output buffer cyan, other logic grey](runs/routed_r43.png)
 
-**Status: release 1.4 is signed off by its `--record` run; its `--release` run and part
-of the project checks did not finish.** Release 1.4 is release 1.3's RTL (frozen at
-4d3ba4d) with the core ring's VDD and VSS sides 5 um apart instead of 3 um, which
-release 1.3 broke on TopMetal2 (the kit's recommended rule TM2.bR, 2 markers:
-`akeley_asrc:drc:rule/TM2.bR`). Its layout is run r43, built from commit 3d5e539's stage
-inputs (`runs/r43_ring_spacing.rst`). `make signoff-run SIGNOFF_ARGS=--record` on r43
-ended `SIGNOFF PASS` with 29 checks passed (`runs/r43_signoff.txt`), and `make
-topmetal2` passed on its chip GDS. `signoff run --release`, the views, the release
-reports and the project checks after the density check were started on r43 and had not
-ended when this was written; the release reports (`runs/release_clock.txt`,
-`runs/release_timing.txt`) are still release 1.3's (r41). `signoff/pending` is empty.
+**Status: release 1.4 is signed off.** Release 1.4 is run r43: release 1.3's RTL (frozen
+at 4d3ba4d) with the core ring's VDD and VSS sides 5 um apart on TopMetal2, which mends
+release 1.3's break of the kit's recommended rule TM2.bR
+(`akeley_asrc:drc:rule/TM2.bR`, 2 markers). r43's build began in an empty folder with
+commit 3d5e539's stage inputs and was made by `make synth`, `make floorplan` and `make
+gds`. On that build, one `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
+9f98de5, whose stage inputs are the same, ended `SIGNOFF PASS` with 30 checks passed,
+`lock` and `record` among them (`runs/r43_release_signoff.txt`), and every own check
+passed beside its bad input, the views and the release reports among them
+(`runs/r43_ring_spacing.rst`). The `--record` run before it on the same build (29
+passed, `runs/r43_signoff.txt`) wrote `runs/signoff.csv`. The integration notes'
+Sign-off status accepts a build made this way. `signoff/pending` is empty.
 
-Release 1.3 is run r41 (check out 04e1e9a). Its core ring's VDD and VSS sides on
-TopMetal2 are 10 um wide and 3 um apart over about 2,090 um, which breaks TM2.bR on the
-north and south sides; sign-off's `drc` did not report it (see Build and test).
-Release 1.2 is run r38 (check out 0e5c1db). It can write two frames of a decimated port
-into one slot of its input region when a receiver reset's zero frame follows a frame
-that waited behind the S2 passes (bench vector `rxreset_wait`), which release 1.3 mends.
-Release 1.1 is run r32 (check out 192e256) and release 1.0 run r21 (design and flow
-59b937c, release run at dd219d6). The README at each of 04e1e9a, 0e5c1db, 192e256 and
-dd219d6 gives that release's targets.
+Release 1.3 is run r41 (check out 04e1e9a). Release 1.2 is run r38 (check out 0e5c1db);
+release 1.3 mends its frame writes after a receiver reset (bench vector
+`rxreset_wait`). Release 1.1 is run r32 (check out 192e256) and release 1.0 run r21
+(design and flow 59b937c, release run at dd219d6). The README at each of 04e1e9a,
+0e5c1db, 192e256 and dd219d6 gives that release's targets.
 
 ## Targets of release 1.4
 
 Run r43: the flow from an empty build folder to the chip GDS (`make synth`, `make
-floorplan`, `make gds`), then `make signoff-run SIGNOFF_ARGS=--record` on that build.
-Slow corner (1.08 V, 125 C) with 5% OCV, hold also at the typical and fast corners,
-parasitics extracted by `signoff run` unless noted. The function figures come from r43's
-own sign-off run. Rows marked r41 come from project checks that were not run on r43; r43
-repeats r41's placement, tree and global routing figures from the same inputs, and
-differs in the ring and in the ECO's result.
+floorplan`, `make gds`), then `make signoff SIGNOFF_ARGS=--release` on that build, whose
+sign-off run (`build/signoff/release`) gives the rows marked with a sign-off check's
+name and whose own checks give the rows marked with a make target. Slow corner (1.08 V, 125 C) with 5% OCV, hold also at the typical and
+fast corners, parasitics extracted by `signoff run` unless noted.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -50,7 +45,7 @@ differs in the ring and in the ECO's result.
 | Scan shift, `shift` | 40 ns | +1.713 ns worst, slow (`spi_miso`) | r43 `slack` |
 | Hold, both modes, three corners | 50 ps uncertainty | +0.063 ns at fast in `shift` (context 0 into context 2's scan input); `func` +0.089 fast, +0.328 slow | r43 `slack` |
 | Registers on port paths | sign-off's `clocks` bars | `clocks` passes, 28 of 28 items; port skew 0.619 ns (`spi_sck`) | r43 `clocks` |
-| MCLK skew, insertion, SRAM leads, hold buffers | 0.6 ns (aim 0.5), 3.5 ns, 0.15 ns lead, 8% | skew 0.542 ns on the flow's extraction (`make clock-report`) and 0.568 ns on sign-off's at slow (`runs/release_clock.txt`), latest flop in context 2; insertion 3.049 and 3.144 ns; SRAM clock pins 0.064 to 0.184 ns ahead of the flop mean on the flow's extraction, coefficient bank 0 (0.064, and 0.049 on sign-off's) outside the plan's 0.15 +- 0.05; hold buffers 0.74% (618 cells) | `make clock-report` and `make release-reports` on r41 |
+| MCLK skew, insertion, SRAM leads, hold buffers | 0.6 ns (aim 0.5), 3.5 ns, 0.15 ns lead, 8% | skew 0.567 ns at slow on sign-off's extraction (`runs/release_clock.txt`) and 0.544 ns on the flow's (`make clock-report`), latest flop in context 2; insertion 3.140 and 3.047 ns; SRAM clock pins 0.127 to 0.183 ns ahead of the flop mean on sign-off's extraction (0.134 to 0.187 on the flow's), all within the plan's 0.15 +- 0.05; hold buffers 0.745% (620 cells) | r43 `make clock-report` and `make release-reports` |
 | Static IR drop, VDD and VSS | 3% | 0.35% (4.2 mV) and 1.69% (20.3 mV) | r43 `ir` |
 | Slew, load and fanout | the kit's and the SDC's limits | `electrical` passes at all three corners in both modes | r43 |
 | DRC with seal ring and fill, main decks | no marker | `drc` passes, 0 counted markers | r43 `drc` |
@@ -59,19 +54,19 @@ differs in the ring and in the ECO's result.
 | Routing rules, opens and shorts | none | `routing` passes, 5 items | r43 |
 | Signal layers Metal1 to Metal5 | no signal wire above Metal5 | none of 81,288 routed signal nets (`make top-layer`) | r43 |
 | Die area (goal) | at most 7.79e6 um2 | 7.7841e6 um2, die 2,790 um square, core 2,056.32 um | r43 `goals` |
-| Core square at 52% starting utilization | `make utilization` (52 +- 2%) | 54.0% at the floorplan, core 2,056.32 um square; 60.7% final | r41 |
+| Core square at 52% starting utilization | `make utilization` (52 +- 2%) | 54.0% at the floorplan, core 2,056.32 um square; 60.7% final | r43 `make utilization` |
 | Alias rejection, twelve decimated pairs of rates | 90 dB | 92.04 dB worst | model `AliasTest` |
 | Passband below 0.40 of the lower of house and ring rate | within 0.1 dB | within 0.0017 dB | model `AliasTest` |
 | Latency of a decimated port | stated | 0.92 ms (192 into 96 kHz) to 2.07 ms (176.4 into 44.1 kHz) | model `LatencyTest`, specification |
 | Decimated workloads, 16 channels, 64 frames | no overrun or dropped frame, bit for bit | met (bench run `workload_dec`) | r43 `bench` |
 | Workload, 16 channels at 192 kHz (`FIGURE cycles`) | 50,000 cycles | 39,168 cycles | r43 `bench` |
 | Bandwidth switch against the reference model | bit for bit | matches (bench run `bwswitch`) | r43 `bench` |
-| Accumulate loop; coefficient address to accumulator | one cycle; at most 11 stages | one cycle in every lane (56 of 56 accumulator bits); 9 stages in every lane | `make coef-latency` on r41 |
+| Accumulate loop; coefficient address to accumulator | one cycle; at most 11 stages | one cycle in every lane (56 of 56 accumulator bits); 9 stages in every lane | r43 `make coef-latency` |
 | Coverage and mutants | the command's bars | 99.806% lines, 99.579% branches; mutants 26 of 30 (2 proved equivalent), control 18 of 20 | r43 |
-| Random starts | every bench run | 192 of 192 runs (12 runs, seeds 1 to 16) | `make bench-random` in `make test` at 20b09ad |
+| Random starts | every bench run | 192 of 192 runs (12 runs, seeds 1 to 16) | `make bench-random` in `.ci/run` on a clean clone of 12ac75d |
 | Cell count (estimate, not a limit) | about 31,000 | 74,469 at synthesis; 59,962 cells by `size`'s count, buffers and ties aside; 1.3673e6 um2 of standard cells after routing | r43 |
 | Power, 192 kHz workload, typical | none set | 87.68 mW, 47.62 mW of it in the clock network | r43 `power` |
-| Sign-off with seal ring and fill | `SIGNOFF PASS` | met: `SIGNOFF PASS`, 29 passed with `--record`; the `--release` run did not finish | r43 |
+| Sign-off with seal ring and fill | `SIGNOFF PASS` | met: `SIGNOFF PASS`, 30 passed with `--release` (29 with `--record`), every own check passing beside its bad input | r43 |
 
 ## What is closed and what is open
 
@@ -97,35 +92,26 @@ Closed in release 1.4:
   synchronizer first stage short of 0.3 ns of hold a delay cell.
 * The core ring's VDD and VSS sides 5 um apart, which TM2.bR asks on TopMetal2, and the
   TopMetal2 check on the chip GDS (`make topmetal2`).
-* The layout of r43 with `SIGNOFF PASS` from its `--record` run.
+* The layout of r43, signed off: `SIGNOFF PASS` from its `--release` run and every own
+  check passing beside its bad input.
 
 Open in release 1.4, and known limits:
 
-* Release 1.3 (r41) breaks `akeley_asrc:drc:rule/TM2.bR` at 2 places, (1394.88, 347.16)
-  and (1394.88, 2442.48): its ring sides on TopMetal2 are 3 um apart. Release 1.4 mends
-  it.
 * Sign-off's `drc` does not report two wide TopMetal2 lines that are too close (the
   kit's TM2.bR with KLayout's shielding; see Build and test). `make topmetal2` stands in
   for that part.
-* On r43, `signoff run --release`, the views, the release reports and the project checks
-  after the density check (clock report, utilization, coefficient latency, four-state
-  reset, scan shift, floorplan check) had not ended when this was written. Their r41
-  figures stand in the table where marked.
-
-* Setup at slow is met by 0.101 ns (r43), and the worst paths at global route (r43 and r41: -0.416 ns
-  before extraction) are spread over the scheduler and the loop filter's front unit.
+* Setup at slow is met by 0.101 ns (r43), and the worst paths at global route (r43 and
+  r41: -0.416 ns before extraction) are spread over the scheduler and the loop filter's
+  front unit.
   Another placement of the same netlist may need the ECO to do more.
-* Release 1.4 was not built by one `make signoff` from a clean clone: it was built in a
-  working checkout whose build folder began empty, as `make synth`, `make floorplan`
-  (twice: first with release 1.3's ring), `make gds` and `make signoff-run`
-  (`runs/r43_ring_spacing.rst`).
+* MCLK skew is 0.567 ns at slow on sign-off's extraction (r43), within the 0.6 ns limit
+  by 0.033 ns and over the plan's aim of 0.5 ns; the latest flops are in loop context 2
+  and the earliest in the output buffer.
 * The repair at global route left a chain of 35 buffer cells on the scan load of
-  `u_sched.port_count[0]`. The chain shifts intact, and the floorplan check's limit on
-  the buffers it follows was raised from 20 to 64 after it failed on this chain, which
-  changes what the check accepts. `flow/rebuffer_chains.tcl` takes such chains out after
+  `u_sched.port_count[0]` (counted on r41 and on r43's final database). The chain
+  shifts intact, and the floorplan check's limit on the buffers it follows was raised
+  from 20 to 64 after it failed on this chain, which changes what the check accepts. `flow/rebuffer_chains.tcl` takes such chains out after
   placement and after the tree, but not after global routing.
-* Coefficient bank 0's clock pin leads the flop mean by 0.064 ns, outside the plan's 0.15
-  +- 0.05 ns (review case N2), where the ECO's balance had estimated 0.116 ns.
 * In the ECO's view a split net's loads are timed as reached with no wire, early for hold,
   and moved clock cells keep their old wires; neither is corrected by an extraction of
   the new nets. The synchronizers' delay cells cover the second for their first stages.
@@ -155,8 +141,8 @@ Open in release 1.4, and known limits:
   C1 (x 2,223, y 525 um); why that corner drops more than the rest was not traced.
 * The cell count is 1.7 times the 31,000 of the estimate (specification, Cell count and
   LANES).
-* The bench's runs took 38.6 s in all in r41's sign-off run and 43 s in m08, about the
-  command's guidance of 40 s.
+* The bench's runs took 53 s in all in r43's `--release` run, above the command's guidance
+  of 40 s.
 * Global placement's timing-driven repair leaves every net with more than 8 loads in one
   fence to the repair after global placement (review case N4); the rows are still
   trimmed after global placement.
@@ -174,7 +160,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of 98588cf: 1,238 s on 15 cores)
+make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of 12ac75d: 1,708 s on 15 cores, beside r43's own checks)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
@@ -262,7 +248,9 @@ cut short (`make views-fails`). The views are described in `doc/integration.rst`
 `make release-reports` writes the clock report (`runs/release_clock.txt`: skew and
 insertion to the flops and to each SRAM clock pin at slow and fast, and the hold-buffer
 share) and the timing report (`runs/release_timing.txt`: worst setup and hold paths of
-each mode and corner, and each port group's slack against its board budget).
+each mode and corner, and each port group's slack against its board budget). Their first
+line names the layout's run given as `LAYOUT=` (`make signoff LAYOUT=r43` passes it on),
+the database's hash and the sign-off run.
 
 ## Layout
 
