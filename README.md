@@ -160,7 +160,7 @@ The tools are Verilator, Yosys, OpenROAD-flow-scripts, KLayout, Python 3 and the
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 ```sh
-make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of 12ac75d: 1,708 s on 15 cores, beside r43's own checks)
+make test       # the checks that CI runs (.ci/run with an empty HOME on a clean clone of 4b4ab53: 1,332 s on 15 cores, nothing else running)
 make place      # synthesis, floorplan and placement in build/flow
 make signoff    # the rest of the flow to the chip GDS, the whole sign-off run, own checks and views
 ```
